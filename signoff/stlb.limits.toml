@@ -71,3 +71,8 @@ macro_mw.fakeram7_64x256 = 0.8
 [[goal]]
 figure = "bench_lookup_rate_pct"
 min = 99.5
+
+# outline frozen with the RTL: 52% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 28123.0
