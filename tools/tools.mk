@@ -7,6 +7,6 @@ EQCHECK ?= eqcheck
 
 # Synthesis runs one Tcl script, layout stages run as scripts of OpenROAD commands
 SYNTH = $(GATESYN) tools/synth.tcl
-LAYOUT = $(LAYPNR) -exit
+LAYOUT = env LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYPNR) -exit
 EQUIV = bash tools/equiv.sh
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version
