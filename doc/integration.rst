@@ -2,13 +2,21 @@
 Fogbow-STLB integration guide
 =============================
 
-Fogbow-STLB is a hard block on ASAP7 with one instance in each core. You place it as a rectangle of
-209.628 by 134.190 um at the default prefetch queue depth, connect its pins on three edges, and feed it two clocks,
-two resets and the supply from M9. The ports and their behaviour are specified in *Fogbow-STLB interface*, and the
-construction in *Fogbow-STLB specification*.
+Fogbow-STLB is a hard block on ASAP7 with one instance in each core. You place it as the rectangle given under
+Outline, connect its pins on three edges, and feed it two clocks, two resets and the supply from M9. The ports and
+their behaviour are specified in *Fogbow-STLB interface*, and the construction in *Fogbow-STLB specification*.
 
 The RTL and the outline are frozen, as the specification states. The sign-off state of the block and the figures of
 every run are listed in the README, which also names every item that is still open.
+
+Outline
+=======
+
+The table gives the outline of the routed block at the default prefetch queue depth. It is generated from the block's
+final DEF by ``scripts/outline.py`` (``make doc/outline.rst``).
+
+.. include:: outline.rst
+   :end-before: .. macro-places
 
 Hand-off
 ========

@@ -553,11 +553,17 @@ The macros with their halos take 12,031 um\ :sup:`2`.
      - 139
      - 953
 
-At the default depth the netlist has 6,866 um\ :sup:`2` of cells after scan replacement. 52% of that needs
-13,204 um\ :sup:`2` free, so the core is 25,235 um\ :sup:`2`, or 125.6 by 201.0 um at 1.6:1. Snapped to whole rows
-(0.27 um) and sites (0.054 um), the core is 200.988 by 125.550 um, with an aspect of 1.601 and a starting utilization
-of 52.00%. A margin of 4.32 um on each side gives a die of 209.628 by 134.190 um. Halos must lie inside the core and
-must not overlap, or the utilization above counts them wrongly.
+At the default depth the frozen netlist has 6,862 um\ :sup:`2` of cells after scan replacement. At 52% these need
+13,196 um\ :sup:`2` of free rows beside the macros and their halos. The script sets the core to 1.6:1 for that area,
+rounds its height to whole rows (0.27 um) and its width to whole sites (0.054 um), which gives a starting utilization
+of 52.00%, and adds a margin of 4.32 um on each side for the die. Halos must lie inside the core and must not overlap,
+or the utilization above counts them wrongly.
+
+The outline of the routed block is listed below. The table is generated from the final DEF by ``scripts/outline.py``
+(``make doc/outline.rst``), and ``make check-outline`` fails when it no longer matches the DEF.
+
+.. include:: outline.rst
+   :end-before: .. macro-places
 
 Macros
 ------
@@ -596,46 +602,15 @@ All macros stand on the south band, one halo above it. The buffer stack is 102.6
 main ways, so bank 0 and its halo reach 14.6 um into the east part of the north band. The predictor stands at the east
 edge of the east strip with its pins facing west, so that the walker pins keep the east edge above it.
 
-The script places the macros from their instance names, computes the positions from the outline, and snaps each origin
-up to a grid of 0.432 by 2.16 um, which is common to the sites, the rows and the M4 and M5 tracks. The table gives the
-positions at the default depth, in die coordinates.
+The script finds the macros in the netlist by their master and takes the instances of each master in the order of
+their unit's hierarchical name, so ways 0 to 3 stand from west to east and bank 0 stands above bank 1. The script stops
+with an error if the netlist holds a macro of any other master, or a number of macros of one master other than the
+four, two and one planned. It computes the positions from the outline and snaps each origin up to a grid of 0.432 by
+2.16 um, which is common to the sites, the rows and the M4 and M5 tracks. The table gives the positions in the routed
+block, and it is generated together with the outline table.
 
-.. list-table:: Macro placement (lower-left corner)
-   :header-rows: 1
-   :widths: 34 22 16 28
-
-   * - Instance
-     - Origin (um)
-     - Orientation
-     - Pins face
-   * - ``u_array/u_way0/u_ram``
-     - 6.480, 17.280
-     - MY
-     - channel 0
-   * - ``u_array/u_way1/u_ram``
-     - 41.472, 17.280
-     - R0
-     - channel 0
-   * - ``u_array/u_way2/u_ram``
-     - 62.208, 17.280
-     - MY
-     - channel 1
-   * - ``u_array/u_way3/u_ram``
-     - 97.200, 17.280
-     - R0
-     - channel 1
-   * - ``u_pfbuf/u_bank0/u_ram``
-     - 117.936, 69.120
-     - MY
-     - east strip
-   * - ``u_pfbuf/u_bank1/u_ram``
-     - 117.936, 17.280
-     - MY
-     - east strip
-   * - ``u_predictor/u_table/u_ram``
-     - 186.192, 17.280
-     - R0
-     - east strip
+.. include:: outline.rst
+   :start-after: .. macro-places
 
 Channels and regions
 --------------------
@@ -660,7 +635,7 @@ global placement, which shows whether a region is crowded.
      - Intended contents
      - Row utilization after placement
    * - North band
-     - 200.99 x 26.59
+     - Core width x 26.59
      - Port buffers, arbiter, S1 registers, final select, S3, response registers
      - 56.5%
    * - Channel 0
@@ -672,13 +647,21 @@ global placement, which shows whether a region is crowded.
      - Compares and partial select of ways 2 and 3
      - 60.6%
    * - South band
-     - 200.99 x 10.96
+     - Core width x 10.96
      - APB bridge, registers, counters
      - 51.8%
    * - East strip
-     - 54.12 x 88.0, less the predictor
+     - 54.07 x 88.0, less the predictor
      - Buffer compares and fill path, miss queue, prefetch queue, walk unit, predictor logic
      - 57.3%
+
+The picture shows the placed block at the default depth. Cells are drawn grey, the macros green with their instance
+names, their halos brown, and the regions with blue edges.
+
+.. figure:: ../runs/floorplan.png
+   :alt: Placed block with the four ways, the two buffer banks, the predictor table, their halos and the five regions
+
+   Placed block, drawn from the DEF of the repair stage by ``flow/floorplan_image.tcl`` with ``make runs/floorplan.png``
 
 Pins
 ----
@@ -696,7 +679,7 @@ Pins
      - ``l1i_*`` in the west half, ``l1d_*`` in the east half, ``clk`` and ``rst_n`` within 4 um of the middle
      - 280
      - M5
-     - 201.0
+     - Core width
    * - East
      - ``ptw_*``, north of the predictor
      - 188
@@ -706,7 +689,7 @@ Pins
      - ``apb_*``, ``pclk`` and ``presetn`` in the west half, ``scan_*`` in the east half
      - 103
      - M5
-     - 201.0
+     - Core width
 
 At the M4 and M5 pitch of 48 nm the walker pins take 13% of the tracks in their span, and the north and south pins
 less than 7% of theirs.

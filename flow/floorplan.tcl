@@ -26,6 +26,45 @@ set row_height 0.27
 set macro_grid_x 0.432
 set macro_grid_y 2.16
 
+# Find the macros by master
+# The plan places a fixed number of each master, so another count, or a macro of
+# another master, stops the floorplan.
+set macros_by_master [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    dict lappend macros_by_master [$master getName] [$inst getName]
+  }
+}
+set macro_counts {fakeram_256x128 4 fakeram7_64x256 2 fakeram_256x64 1}
+dict for {master_name names} $macros_by_master {
+  if {![dict exists $macro_counts $master_name]} {
+    error "floorplan: the netlist holds [llength $names] $master_name macros, which the plan does not place"
+  }
+}
+
+# Return the macros of one master in the order of their units, way 0 before way 1
+proc macros_of {master_name} {
+  global macros_by_master macro_counts
+  set names [expr {[dict exists $macros_by_master $master_name] ? [dict get $macros_by_master $master_name] : {}}]
+  if {[llength $names] != [dict get $macro_counts $master_name]} {
+    error "floorplan: the netlist holds [llength $names] $master_name macros, the plan places [dict get $macro_counts $master_name]"
+  }
+  set units {}
+  foreach name $names {
+    lappend units [list [string range $name 0 [string last / $name]] $name]
+  }
+  set names {}
+  foreach unit [lsort -dictionary -index 0 $units] {
+    lappend names [lindex $unit 1]
+  }
+  puts "floorplan: $master_name at $names"
+  return $names
+}
+set way_names [macros_of fakeram_256x128]
+set buffer_names [macros_of fakeram7_64x256]
+set table_names [macros_of fakeram_256x64]
+
 # Add up cell area by unit, with flops at their scan twin's size
 set scan_map [dict create]
 foreach {flop scan} $::setup(scan_map) {
@@ -95,9 +134,9 @@ foreach unit {u_apb u_regs} {
 set south_height [expr {max(10.0, $south_area / ($south_utilization * $core_width))}]
 
 # Macro sizes
-set way_master [[ord::get_db] findMaster fakeram_256x128]
-set buffer_master [[ord::get_db] findMaster fakeram7_64x256]
-set table_master [[ord::get_db] findMaster fakeram_256x64]
+set way_master [[$block findInst [lindex $way_names 0]] getMaster]
+set buffer_master [[$block findInst [lindex $buffer_names 0]] getMaster]
+set table_master [[$block findInst [lindex $table_names 0]] getMaster]
 set way_width [expr {[$way_master getWidth] / double($dbu)}]
 set way_height [expr {[$way_master getHeight] / double($dbu)}]
 set buffer_height [expr {[$buffer_master getHeight] / double($dbu)}]
@@ -113,13 +152,7 @@ set core_x1 [expr {$core_margin + $core_width}]
 set core_y1 [expr {$core_margin + $core_height}]
 set base_y [expr {ceil(($core_y0 + $south_height + $halo) / $macro_grid_y) * $macro_grid_y}]
 set x [expr {ceil(($core_x0 + $halo) / $macro_grid_x) * $macro_grid_x}]
-set macro_plan {
-  u_array/u_way0/u_ram MY channel
-  u_array/u_way1/u_ram R0 back
-  u_array/u_way2/u_ram MY channel
-  u_array/u_way3/u_ram R0 back
-}
-foreach {name orient gap} $macro_plan {
+foreach name $way_names orient {MY R0 MY R0} gap {channel back channel back} {
   place_macro -macro_name $name -location [list $x $base_y] -orientation $orient -exact
   if {$gap eq "channel"} {
     set step [expr {$way_width + $channel}]
@@ -129,15 +162,16 @@ foreach {name orient gap} $macro_plan {
   set x [expr {ceil(($x + $step) / $macro_grid_x) * $macro_grid_x}]
 }
 set buffer_x $x
-place_macro -macro_name u_pfbuf/u_bank1/u_ram -location [list $buffer_x $base_y] -orientation MY -exact
+lassign $buffer_names upper_bank lower_bank
+place_macro -macro_name $lower_bank -location [list $buffer_x $base_y] -orientation MY -exact
 set upper_y [expr {ceil(($base_y + $buffer_height + 2 * $halo) / $macro_grid_y) * $macro_grid_y}]
-place_macro -macro_name u_pfbuf/u_bank0/u_ram -location [list $buffer_x $upper_y] -orientation MY -exact
+place_macro -macro_name $upper_bank -location [list $buffer_x $upper_y] -orientation MY -exact
 
 # Place the predictor table
 # It stands in the south-east corner of the east strip with its pins facing west,
 # into the strip, so that the walker pins keep the east edge above it.
 set table_x [snap [expr {$core_x1 - $halo - $table_width}] $macro_grid_x]
-place_macro -macro_name u_predictor/u_table/u_ram -location [list $table_x $base_y] -orientation R0 -exact
+place_macro -macro_name [lindex $table_names 0] -location [list $table_x $base_y] -orientation R0 -exact
 
 # Check the macros and fix them
 # Each must lie inside the core, on the row and site grid, and at least two
@@ -225,11 +259,11 @@ place_pins -hor_layers [lindex $::setup(pin_layers) 0] -ver_layers [lindex $::se
 set array_top [expr {$base_y + $way_height + $halo}]
 set array_bottom [expr {$base_y - $halo}]
 set way_boxes {}
-foreach name {u_array/u_way0/u_ram u_array/u_way1/u_ram u_array/u_way2/u_ram u_array/u_way3/u_ram} {
+foreach name $way_names {
   set box [[$block findInst $name] getBBox]
   lappend way_boxes [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
 }
-set buffer_east [expr {[[[$block findInst u_pfbuf/u_bank0/u_ram] getBBox] xMax] / double($dbu)}]
+set buffer_east [expr {[[[$block findInst $upper_bank] getBBox] xMax] / double($dbu)}]
 set regions [dict create]
 dict set regions north [list $core_x0 $array_top $core_x1 $core_y1]
 dict set regions south [list $core_x0 $core_y0 $core_x1 $array_bottom]
