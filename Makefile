@@ -12,9 +12,10 @@ SETUP_DIR := $(BUILD)/setup
 STAMPS := $(BUILD)/stamps
 SETUP := $(SETUP_DIR)/setup.tcl
 NETLIST := $(BUILD)/synth/stlb.v
-LOAD := flow/load.tcl $(SETUP) $(SDC_FILE)
+LOAD := flow/load.tcl $(SETUP) $(SDC_FILE) tools/layout_hooks.tcl
 
-export THREADS PF_QUEUE_DEPTH RTL_FILES SDC_FILE SETUP_DIR
+PLACE_SEED ?=
+export THREADS PF_QUEUE_DEPTH RTL_FILES SDC_FILE SETUP_DIR PLACE_SEED
 
 .PHONY: all setup synth floorplan pdn scan place repair report image check-plan check-plan-bad equiv early ci-flow versions clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -36,7 +37,7 @@ $(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(SDC_FILE) $(SETUP),dept
 $(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(LOAD),))
 $(eval $(call stamp,pdn,$(BUILD)/floorplan/stlb.odb flow/pdn.tcl $(LOAD),))
 $(eval $(call stamp,scan,$(BUILD)/pdn/stlb.odb flow/scan_replace.tcl $(LOAD),))
-$(eval $(call stamp,place,$(BUILD)/scan/stlb.odb flow/place.tcl flow/scan_trace.tcl $(LOAD),))
+$(eval $(call stamp,place,$(BUILD)/scan/stlb.odb flow/place.tcl flow/scan_trace.tcl $(LOAD),seed $(PLACE_SEED)))
 $(eval $(call stamp,repair,$(BUILD)/place/stlb.odb flow/repair.tcl $(LOAD),))
 $(eval $(call stamp,report,$(BUILD)/repair/stlb.odb $(BUILD)/floorplan/regions.tcl flow/report.tcl $(LOAD),))
 $(eval $(call stamp,image,$(BUILD)/repair/stlb.def flow/image.tcl $(SETUP),))
@@ -133,6 +134,7 @@ ci-flow: report image check-plan check-plan-bad equiv early
 
 # Clock tree, routing and finishing
 -include flow/backend.mk
+-include flow/handoff.mk
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -169,3 +171,5 @@ runs/layout.png: $(BUILD)/final/stlb.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final/stlb.def IMAGE_FILE=$@ IMAGE_WIDTH=600 \
 	  openroad -no_splash -exit flow/image.tcl > $(BUILD)/final/readme_image.log 2>&1 < /dev/null
 	@test -s $@
+
+-include scripts/docs.mk

@@ -32,13 +32,13 @@ create_clock -name pclk -period $pclk_period [get_ports pclk]
 
 # Uncertainty
 if {$sdc_mode eq "func"} {
-  set_clock_uncertainty -setup 30 [get_clocks clk]
-  set_clock_uncertainty -hold 8 [get_clocks clk]
-  set_clock_uncertainty -setup 250 [get_clocks pclk]
-  set_clock_uncertainty -hold 8 [get_clocks pclk]
+  array set setup_uncertainty {clk 30 pclk 250}
 } else {
-  set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
-  set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+  array set setup_uncertainty {clk 30 pclk 30}
+}
+foreach clock {clk pclk} {
+  set_clock_uncertainty -setup $setup_uncertainty($clock) [get_clocks $clock]
+  set_clock_uncertainty -hold 8 [get_clocks $clock]
 }
 
 # Test controls
@@ -53,7 +53,11 @@ if {$sdc_mode eq "func"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+# Timing views are written with STLB_VIEW=1, which leaves out the input drivers,
+# because a timing model would count the driver into every arc from a port.
+if {![info exists ::env(STLB_VIEW)] || $::env(STLB_VIEW) ne "1"} {
+  set_driving_cell -lib_cell $port_driver -pin Y [all_inputs]
+}
 set_load $port_load [all_outputs]
 set_load $port_load [all_inputs]
 

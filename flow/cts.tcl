@@ -43,6 +43,15 @@ set max_skew 35
 clock_tree_synthesis -buf_list $tree_cells -max_skew $max_skew
 report_cts -out_file $out_dir/cts.rpt
 
+# Take off the model of the tree
+# A latency left on a clock-gate pin would stand in for the built tree below it.
+if {[llength $gate_clocks]} {
+  unset_clock_latency $gate_clocks
+}
+foreach clock {clk pclk} {
+  unset_clock_transition [get_clocks $clock]
+}
+
 # Read one clock arrival, midway between early and late
 proc clock_arrival {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
@@ -192,9 +201,15 @@ unset_case_analysis [get_ports scan_en]
 
 # Repair setup, then hold at both corners
 estimate_parasitics -placement
-repair_timing -setup
-set hold_margin 15
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $::setup_target
+set hold_margin 25
+repair_timing -hold -hold_margin $hold_margin -setup_margin $::setup_target
+detailed_placement
+
+# Repair what legalization moved
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::setup_target
+repair_timing -hold -hold_margin $hold_margin -setup_margin $::setup_target
 detailed_placement
 check_placement -verbose
 global_connect

@@ -6,11 +6,13 @@ set out_dir $::env(STAGE_DIR)
 file mkdir $out_dir
 set_propagated_clock [all_clocks]
 
-# Repair hold under 5 ps as well
-# Sign-off read hold at FF up to 3 ps worse than this extraction, so a route that
-# only just meets hold here is repaired too, towards 10 ps.
-set hold_floor 5.0
-set hold_margin 10
+# Repair hold under 15 ps as well
+# A chip top reads hold 4 to 6 ps worse inside a block than the block alone, and
+# sign-off read hold at FF up to 3 ps worse than this extraction. Five layouts
+# signed off at 9 to 15 ps with a floor of 5, so the floor is 15 and repair aims
+# at 20 (runs/r06-estimates.rst).
+set hold_floor 15.0
+set hold_margin 20
 
 # Free the scan enable for repair
 # Functional mode holds scan_en low, which hides the shift paths from hold repair.
@@ -55,7 +57,9 @@ for {set round 1} {$round <= $rounds && ($setup_wns < 0 || $hold_wns < $hold_flo
   if {$setup_wns < 0} {
     repair_timing -setup -skip_pin_swap -skip_gate_cloning
   }
-  repair_timing -hold -hold_margin $hold_margin
+
+  # Keep the setup slack that the route left, up to the target
+  repair_timing -hold -hold_margin $hold_margin -setup_margin [expr {min($::setup_target, max($setup_wns, 0.0))}]
 
   # Legalize the new and resized cells only
   set locked {}

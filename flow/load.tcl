@@ -1,6 +1,9 @@
 # Design load for every layout stage
 
 source $::env(SETUP_DIR)/setup.tcl
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
 set_thread_count $::env(THREADS)
 
 # Time the functional mode
@@ -44,8 +47,40 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 read_sdc $::env(SDC_FILE)
 source $::setup(rc)
 set_dont_use $::setup(dont_use)
+
+# Aim every repair at the same setup slack
+# Repair at each stage aims here, and hold repair keeps that much setup slack, so
+# that hold buffers never spend the setup slack of a shared path. The target lies
+# above the slack that layouts reach unrepaired, so every layout is repaired to it
+# and the stage figures foretell sign-off (runs/r07-repair-target.rst).
+set ::setup_target 80
+
 if {[info exists ::env(INPUT_DB)] && $::env(INPUT_DB) ne ""} {
   set_routing_layers -signal [join $::setup(signal_layers) -] -clock [join $::setup(clock_layers) -]
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Model the clock tree before it is built
+# On ideal clocks the flops see no clock slew, and the late and early derates of
+# the branches that launch and capture are missing. On routed layouts the built
+# tree cost the worst 1,000 register paths 34 to 37 ps against ideal clocks with a
+# 40 ps edge, so until the tree stands each clock gets that edge and 35 ps more
+# setup uncertainty. Clock gates sit ahead of their registers by the tree below
+# them, 60 ps at the median of 166 gates, so their enables are timed that much
+# earlier (runs/r05-stage-draws.rst).
+if {![info exists ::clock_tree_built]} {
+  foreach clock {clk pclk} {
+    set_clock_transition 40 [get_clocks $clock]
+    set_clock_uncertainty -setup [expr {$::setup_uncertainty($clock) + 35}] [get_clocks $clock]
+  }
+  set gate_clocks {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gate_clocks [get_pins [$inst getName]/CLK]
+    }
+  }
+  if {[llength $gate_clocks]} {
+    set_clock_latency -60 $gate_clocks
+  }
+}

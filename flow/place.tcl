@@ -9,7 +9,11 @@ set db [ord::get_db]
 # The placer's own repair would buffer scan_en by fanout alone, so the net is
 # held until its tree is built from the flop locations below.
 set_dont_touch [get_nets scan_en]
-global_placement -timing_driven -density 0.62
+set draw_args {}
+if {[info commands placement_draw_args] ne ""} {
+  set draw_args [placement_draw_args]
+}
+global_placement -timing_driven -density 0.62 {*}$draw_args
 unset_dont_touch [get_nets scan_en]
 
 source [file dirname [info script]]/scan_trace.tcl

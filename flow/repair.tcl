@@ -12,9 +12,17 @@ buffer_ports -inputs -outputs
 # Repair
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $::setup_target
 
 # Legalize
+detailed_placement
+
+# Repair what legalization moved
+# The placer leaves some cells over the macros and in the gaps between them, and
+# legalization moves those up to 30 um, which cost one layout 150 ps. A second
+# round mends the paths that they lengthened.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::setup_target
 detailed_placement
 check_placement -verbose
 

@@ -43,12 +43,12 @@ set global_overflow [overflow $out_dir/congestion.rpt]
 puts "route: global route overflow $global_overflow"
 
 # Repair on the global routes
-set hold_margin 15
+set hold_margin 25
 estimate_parasitics -global_routing
 puts "route: global route setup [format %.1f [sta::worst_slack -max -corner ss]] ps, hold [format %.1f [sta::worst_slack -min -corner ff]] ps"
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $::setup_target
+repair_timing -hold -hold_margin $hold_margin -setup_margin $::setup_target
 detailed_placement
 
 # Route globally again
@@ -94,8 +94,8 @@ puts "route: extracted setup [format %.1f $setup_wns] ps, hold [format %.1f $hol
 # Only the touched nets are routed again, and the database is written again after.
 if {$setup_wns < 0 || $hold_wns < 0} {
   global_route -start_incremental
-  repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $::setup_target
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $::setup_target
   detailed_placement
   global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
   detailed_route -output_drc $out_dir/drc.rpt -verbose 1

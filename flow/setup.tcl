@@ -140,16 +140,36 @@ dict set setup pin_layers {M4 M5}
 # Write the per-layer RC
 # M8 and M9 get the extraction rules' resistance because the kit gives them none,
 # which stops the power-grid analysis.
+# The kit's wire values read the worst 1,000 setup endpoints of routed layouts 25
+# to 31 ps more pessimistic than the sign-off extraction, mostly in long nets on
+# the upper layers. Scaled as below, the mean difference over three layouts was
+# under 5 ps for both estimates (runs/r05-stage-draws.rst).
+set signal_scale {0.8 0.9}
+set layer_scale {0.8 0.85}
 set rc_file $out_dir/rc.tcl
 set handle [open $platform/setRC.tcl r]
 set kit_rc [read $handle]
 close $handle
 set output [open $rc_file w]
 puts $output "# Per-layer RC for estimation"
+set scaled 0
 foreach line [split $kit_rc \n] {
-  if {[regexp {^\s*set_(layer|wire)_rc} $line]} {
+  if {[regexp {^\s*set_layer_rc\s+-layer\s+(M[1-7])\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line found layer resistance capacitance]} {
+    lassign $layer_scale r_scale c_scale
+    puts $output [format "set_layer_rc -layer %s -resistance %.6g -capacitance %.6g" $layer \
+      [expr {$resistance * $r_scale}] [expr {$capacitance * $c_scale}]]
+    incr scaled
+  } elseif {[regexp {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line found resistance capacitance]} {
+    lassign $signal_scale r_scale c_scale
+    puts $output [format "set_wire_rc -signal -resistance %.6g -capacitance %.6g" \
+      [expr {$resistance * $r_scale}] [expr {$capacitance * $c_scale}]]
+    incr scaled
+  } elseif {[regexp {^\s*set_(layer|wire)_rc} $line]} {
     puts $output $line
   }
+}
+if {$scaled != 8} {
+  error "setup: scaled $scaled wire values in $platform/setRC.tcl, expected M1 to M7 and the signal wire"
 }
 puts $output "set_layer_rc -layer M8 -resistance 8.4e-03 -capacitance 1.3e-01"
 puts $output "set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.3e-01"

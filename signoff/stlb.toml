@@ -1,10 +1,14 @@
 include = "signoff/stlb.limits.toml"
 design = "design.json"
 
+# layout folder, another draw with -D layout=FOLDER
+[vars]
+layout = "build/stlb"
+
 [files]
-synth = "build/stlb/synth/stlb.v"
-def = "build/stlb/final/stlb.def"
-gds = "build/stlb/final/stlb.gds"
+synth = "$layout/synth/stlb.v"
+def = "$layout/final/stlb.def"
+gds = "$layout/final/stlb.gds"
 
 # modes
 [[mode]]
@@ -87,3 +91,4 @@ reason = "in scan mode the raw resets replace the synchronizer outputs so that c
 what = "unread_input"
 names = ["ptw_rsp_data"]
 reason = "bits 39 to 0 of the walk response are reserved and ignored, as the interface specifies"
+
