@@ -18,7 +18,6 @@ CHAIN_REPORT ?= build/stlb/place/chains.rpt
 STAGE_ROOT ?= build/stlb
 MARGINS ?= scripts/stage_margins.csv
 SIGNOFF_REPORT ?= build/signoff/stlb/report.json
-SIGNOFF_RESULT ?= $(CHECK_DIR)/signoff_wns.txt
 ESTIMATE ?= placement
 CELL_DIR ?= $(CHECK_DIR)/cells
 KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -47,7 +46,7 @@ define run_check
 endef
 
 .PHONY: checks check-scan-shift check-xprop check-slvt check-power check-correlation check-stage-margin \
-  calibrate-stage-margin check-cases
+  calibrate-stage-margin stage-margin-table check-cases
 
 checks: check-xprop check-scan-shift check-slvt check-power check-correlation check-stage-margin
 
@@ -81,19 +80,24 @@ check-correlation:
 	$(call run_check,correlation,$(check_env) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF_SS) ESTIMATE=$(ESTIMATE) \
 	  $(LAYOUT) scripts/correlation.tcl)
 
-margin_env = MARGINS=$(MARGINS) STAGE_ROOT=$(STAGE_ROOT) CHECK_DIR=$(CHECK_DIR) SIGNOFF_RESULT=$(SIGNOFF_RESULT)
+# Stage margins
+# The check reads the committed table and never writes it. Calibration writes a
+# table of its own from other layouts, which make stage-margin-table then commits.
+CALIBRATION_DIR ?= $(CHECK_DIR)/calibration
+CALIBRATION_RUNS ?=
+MARGIN_RUNS ?= scripts/stage_margin_runs.csv
 
-# Take the sign-off WNS from the last whole sign-off run
-# The figure is the sign-off command's own setup slack in func at SS, with its extracted parasitics.
-$(CHECK_DIR)/signoff_wns.txt: $(SIGNOFF_REPORT)
-	@mkdir -p $(@D)
-	python3 -c 'import json, sys; f = json.load(open(sys.argv[1]))["figures"]; print("extracted_wns_ps %.1f" % (1000.0 * f["setup_slack_func_SS_ns"]))' $< > $@
+check-stage-margin:
+	$(call run_check,stage_margin,python3 scripts/stage_margin.py check --margins $(MARGINS) --runs $(MARGIN_RUNS) \
+	  --layout $(STAGE_ROOT) --signoff-report $(SIGNOFF_REPORT) --out $(CHECK_DIR)/stage_margin/result.csv)
 
-check-stage-margin: $(SIGNOFF_RESULT)
-	$(call run_check,stage_margin,$(margin_env) tclsh scripts/stage_margin.tcl)
+calibrate-stage-margin:
+	$(call run_check,stage_margin,python3 scripts/stage_margin.py calibrate \
+	  $(foreach run,$(CALIBRATION_RUNS),--run $(run)) --out $(CALIBRATION_DIR))
 
-calibrate-stage-margin: $(SIGNOFF_RESULT)
-	$(call run_check,stage_margin,$(margin_env) CALIBRATE=1 tclsh scripts/stage_margin.tcl)
+stage-margin-table:
+	cp $(CALIBRATION_DIR)/stage_margins.csv $(MARGINS)
+	cp $(CALIBRATION_DIR)/stage_margin_runs.csv $(MARGIN_RUNS)
 
 # Run each check on its bad input, which must fail
 # Each case writes into a scratch folder of its own, so the real results stay.
@@ -111,6 +115,29 @@ check-cases: $(CELL_DIR)/stamp
 	@$(call expect_failure,check-slvt,slvt_share,CHECK_NETLIST=tests/cases/slvt_heavy.v)
 	@$(call expect_failure,check-power,power_ratio,CHECK_SPEF_TT=tests/cases/power_ratio_truncated.spef)
 	@$(call expect_failure,check-correlation,correlation,CHECK_SPEF_SS=tests/cases/correlation_truncated.spef)
-	@$(call expect_failure,check-stage-margin -o check-correlation,stage_margin,MARGINS=tests/cases/stage_margin/margins.csv \
-	  STAGE_ROOT=tests/cases/stage_margin SIGNOFF_RESULT=tests/cases/stage_margin/result.txt)
+	@$(call expect_failure,check-stage-margin,stage_margin,MARGINS=tests/cases/stage_margin/margins.csv \
+	  MARGIN_RUNS=tests/cases/stage_margin/runs.csv STAGE_ROOT=tests/cases/stage_margin/layout \
+	  SIGNOFF_REPORT=tests/cases/stage_margin/report.json)
 	@echo "cases: every check failed on its bad input: PASS"
+
+# Wire estimates and the tree against sign-off
+# calibrate-rc times a routed layout on its estimate at each scale of the set-up's
+# wire values against the extraction in CHECK_SPEF; clock-cost measures what the
+# built tree takes from the register paths against ideal clocks.
+RC_ESTIMATE ?= placement
+R_SCALES ?= 1.0
+C_SCALES ?= 1.0
+.PHONY: calibrate-rc clock-cost
+
+calibrate-rc:
+	set -o pipefail; $(check_env) CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF_SS) ESTIMATE=$(RC_ESTIMATE) R_SCALES="$(R_SCALES)" \
+	  C_SCALES="$(C_SCALES)" $(LAYOUT) scripts/calibrate_rc.tcl | grep --line-buffered '^calibrate_rc:'
+
+clock-cost:
+	set -o pipefail; $(check_env) CHECK_DB=$(CHECK_DB) $(LAYOUT) scripts/clock_cost.tcl | grep --line-buffered '^clock_cost:'
+
+# Flow tables of the final run for the specification
+FINAL_RUN ?= r06
+doc/flow_tables.rst: FORCE
+	python3 scripts/flow_tables.py --run $(FINAL_RUN) --correlation $(CHECK_DIR)/correlation/result.txt \
+	  --stage-margin $(CHECK_DIR)/stage_margin/result.csv --margin-runs $(MARGIN_RUNS) --out $@
