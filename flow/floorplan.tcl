@@ -113,10 +113,25 @@ if {$core_height < $buffer_stack} {
   set core_height [expr {ceil($buffer_stack / $macro_grid_y) * $macro_grid_y}]
   set core_width [snap [expr {$aspect * $core_height}] $macro_grid_x]
 }
+puts "floorplan: cells [format %.1f $cell_area] um2 after scan, macros with halos [format %.1f $macro_halo_area] um2"
+puts "floorplan: derived core [format %.3f $core_width] x [format %.3f $core_height] um"
+
+# Hold the outline frozen with the RTL
+# The core was derived as above from the netlist at the RTL freeze and is kept
+# since, so that a later change of synthesis or of its wire estimate moves the
+# utilization rather than the outline. A netlist whose derived core differs by
+# more than 1% in area stops the floorplan.
+set frozen_width 200.934
+set frozen_height 125.550
+set area_change [expr {$core_width * $core_height / ($frozen_width * $frozen_height) - 1.0}]
+if {abs($area_change) > 0.01} {
+  error "floorplan: the derived core differs from the frozen one by [format %.1f [expr {100.0 * $area_change}]]% in area"
+}
+set core_width $frozen_width
+set core_height $frozen_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts "floorplan: cells [format %.1f $cell_area] um2 after scan, macros with halos [format %.1f $macro_halo_area] um2"
-puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um"
+puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um, frozen"
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \

@@ -12,10 +12,24 @@ r01   c4dcc43 placement    +90.4 ps     0         -1.5 ps  n/a       n/a   7,337
 r02   c4dcc43 sign-off     +33.3 ps     0         +12.6 ps 0         48    7,687      SIGNOFF FAIL
 r03   eba44fe sign-off     +35.1 ps     0         +12.1 ps 0         0     7,741      SIGNOFF FAIL
 r04   ea4ce9a sign-off     +44.3 ps     0         +9.3 ps  0         0     7,721      SIGNOFF PASS
+r05   a426f5b slack, 5     +41.3 to     0         +8.7 to  0         n/a   7,670 to   stage errors
+              draws        +71.0 ps               +14.9 ps                 7,725      spread 168 ps
+r06   n/a     slack, 4     +9.9 to      0         +19.7 to 0         n/a   7,698 to   spread 105 ps
+              draws        +115.6 ps              +25.5 ps                 7,876
+r07   n/a     slack, 4     +52.7 to     0         +18.1 to 0         n/a   7,730 to   spread 32 ps
+              draws        +83.9 ps               +21.5 ps                 7,819
+r08   5c3c751 slack, 4     +105.4 to    0         +14.2 to 0         n/a   7,720 to   spread 16 ps,
+              draws        +129.0 ps              +17.8 ps                 7,756      outline moved
+r09   (next)  slack, 4     +100.7 to    0         +17.7 to 0         n/a   7,699 to   spread 23 ps,
+              draws        +128.8 ps              +23.0 ps                 7,821      margins set
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
-Areas are standard cells in um2. The r01 hold figure is before the clock tree. Records: ``r01-trial-depth.rst``,
-``r02-first-layout.rst``, ``r03-port-buffers.rst``, ``r04-signoff-pass.rst``. ``layout.png`` is the routed block of
+Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r08 are draws of one
+flow with placer seeds 1 to 4 (and 5 in r05), each timed by the sign-off command's slack check alone, and the
+spread is that of the stage errors. r06 and r07 ran on uncommitted states of the flow ahead of ``5c3c751``,
+whose changes their records give. Records: ``r01-trial-depth.rst``, ``r02-first-layout.rst``, ``r03-port-buffers.rst``,
+``r04-signoff-pass.rst``, ``r05-stage-draws.rst``, ``r06-estimates.rst``, ``r07-repair-target.rst``,
+``r08-stage-margins.rst``, ``r09-stage-margins.rst``. ``layout.png`` is the routed block of
 r04 (``make runs/layout.png``).
 
 The r03 layout used the eight-row via stacks of the power grid before they were committed in ``c48c7ec``.
