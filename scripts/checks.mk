@@ -141,3 +141,12 @@ FINAL_RUN ?= r06
 doc/flow_tables.rst: FORCE
 	python3 scripts/flow_tables.py --run $(FINAL_RUN) --correlation $(CHECK_DIR)/correlation/result.txt \
 	  --stage-margin $(CHECK_DIR)/stage_margin/result.csv --margin-runs $(MARGIN_RUNS) --out $@
+
+# Port margins and the mean clock arrival at the port registers
+# The routed block is timed with the sign-off command's own parasitics, for the
+# integration notes.
+SIGNOFF_PARASITICS ?= $(dir $(SIGNOFF_REPORT))parasitics
+.PHONY: port-margins
+port-margins:
+	set -o pipefail; $(check_env) CHECK_DB=$(CHECK_DB) SPEF_SS=$(SIGNOFF_PARASITICS)/SS.spef SPEF_FF=$(SIGNOFF_PARASITICS)/FF.spef \
+	  $(LAYOUT) scripts/port_margins.tcl | grep --line-buffered '^port_margins:'
