@@ -9,3 +9,11 @@ proc placement_draw_args {} {
   }
   return {}
 }
+
+# Timing of the hand-off views
+# The router's model writer charges joint switching at a gate that a port reaches
+# on two paths of unequal length, where its timer charges almost none, so the
+# views and their check time the inputs of each gate one by one, as OpenSTA does.
+proc view_timing_setup {} {
+  set_joint_inputs 0
+}
