@@ -157,13 +157,16 @@ ci-function:
 # Whole layout and sign-off
 # make signoff rebuilds the block from the sources to GDS, runs the sign-off
 # command on it and then the own checks beside it.
+# The hand-off views are built first, because sign-off compares the committed
+# views with them. SIGNOFF_ARGS=--release runs the release bars.
 SIGNOFF_OUT := build/signoff/stlb
+SIGNOFF_ARGS ?=
 .PHONY: layout signoff
 layout: report image gds final-image
 
-signoff: layout
-	signoff run signoff/stlb.toml --out $(SIGNOFF_OUT); status=$$?; \
-	$(MAKE) checks check-plan; checks=$$?; \
+signoff: layout handoff
+	signoff run signoff/stlb.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); status=$$?; \
+	$(MAKE) checks check-plan check-outline check-views; checks=$$?; \
 	exit $$(( status || checks ))
 
 # Small picture of the routed block for the README and the run records

@@ -118,6 +118,7 @@ check-cases: $(CELL_DIR)/stamp
 	@$(call expect_failure,check-stage-margin,stage_margin,MARGINS=tests/cases/stage_margin/margins.csv \
 	  MARGIN_RUNS=tests/cases/stage_margin/runs.csv STAGE_ROOT=tests/cases/stage_margin/layout \
 	  SIGNOFF_REPORT=tests/cases/stage_margin/report.json)
+	@$(MAKE) --no-print-directory check-outline-bad check-views-bad
 	@echo "cases: every check failed on its bad input: PASS"
 
 # Wire estimates and the tree against sign-off

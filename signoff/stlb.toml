@@ -92,3 +92,11 @@ what = "unread_input"
 names = ["ptw_rsp_data"]
 reason = "bits 39 to 0 of the walk response are reserved and ignored, as the interface specifies"
 
+# committed hand-off views against the ones just built
+[[rebuilt]]
+committed = "views/stlb.lef"
+built = "$layout/handoff/stlb.lef"
+
+[[rebuilt]]
+committed = "views/stlb_*.lib"
+built = "$layout/handoff/stlb_*.lib"
