@@ -9,4 +9,5 @@ EQCHECK ?= eqcheck
 SYNTH = $(GATESYN) tools/synth.tcl
 LAYOUT = env LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYPNR) -exit
 EQUIV = bash tools/equiv.sh
+MUTANT_EQUIV = bash tools/mutant_equiv.sh
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version
