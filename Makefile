@@ -149,7 +149,7 @@ clean-flow:
 # placement with its plan checks, equivalence and early sign-off.
 CI_SIGNOFF := build/signoff/ci
 .PHONY: ci ci-function
-ci: ci-function ci-flow check-xprop
+ci: ci-function ci-flow check-xprop mutant-equiv
 
 ci-function:
 	signoff run signoff/stlb.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/function
@@ -176,3 +176,8 @@ runs/layout.png: $(BUILD)/final/stlb.def flow/image.tcl
 	@test -s $@
 
 -include scripts/docs.mk
+
+# Proofs of the mutants that cannot change the ports
+.PHONY: mutant-equiv
+mutant-equiv: $(SETUP)
+	SETUP_DIR=$(SETUP_DIR) $(MUTANT_EQUIV)

@@ -51,7 +51,7 @@ column gives the result on the current RTL and layout.
      - A three-entry hold queue at S3 takes misses that find the queue full, and issue stops only while it holds an
        entry.
      - ``test=hold``, ``test=workload``
-     - Pass. ``lookup_rate_pct`` reads 100.07 and 100.21.
+     - Pass. ``lookup_rate_pct`` reads 100.00 (run r12).
    * - R5
      - In a stride-3 stream the prefetched page hits the buffer and the predictor never sees it. The next miss shows a
        delta of 6 and mistrains the entry, so only one page in four is prefetched.
@@ -103,7 +103,7 @@ column gives the result on the current RTL and layout.
      - medium
      - Halos are counted, and the floorplan script derives the core from the netlist.
      - ``scripts/check_plan.tcl`` (52% within one point)
-     - Pass. 52.00% on a core of 200.988 by 125.550 um.
+     - Pass. 51.92% on the frozen core of 200.934 by 125.550 um (run r12).
    * - S1
      - Page X is installed, the OS remaps it and invalidates the core's TLBs, but nothing reaches this block. X keeps
        hitting the old PPN, also from the buffer and from a walk that returns after the invalidation.

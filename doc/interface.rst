@@ -315,12 +315,16 @@ Throughput
 
 The block issues one lookup per cycle, less one cycle for each install and each promotion and two cycles for each
 prefetch fill. The workload run of the testbench offers a lookup on both ports in each cycle and prints
-``FIGURE lookup_rate_pct N``. N is 100 times the lookups accepted in the measurement window, divided by the cycles of
-the window less the installs, the promotions and twice the fills (read from ``INSTALLS``, ``PROMOTIONS`` and ``FILLS``).
-It must be at least 99.5. The run also prints ``FIGURE cycles N`` with the length of the window.
+``FIGURE lookup_rate_pct N``. N is 100 times the lookups issued in the measurement window (``LOOKUPS``), divided by the
+cycles of the window less the installs, the promotions and twice the fills in it (``INSTALLS``, ``PROMOTIONS`` and
+``FILLS``). Each cycle carries at most one lookup or one array write, so N is at most 100. It must be at least 99.5.
+The run also prints ``FIGURE cycles N`` with the length of the window.
 
-N can read slightly above 100, because lookups that sit in the port buffers at the edges of the window are counted
-in it. The workload run gives 100.07 and 100.21 in the two simulators that the testbench runs on.
+The window runs from one read of ``LOOKUPS`` to the next. An APB read takes about 50 cycles, so the four counters are
+read one after another, and each must still count the same array writes. For the reads at each end of the window the
+testbench offers only lookups that hit the main array and holds back the walker's responses, so that no install,
+promotion or fill falls between the reads. It reads ``INSTALLS``, ``PROMOTIONS`` and ``FILLS`` again after ``LOOKUPS``
+and fails the run if any of them has moved. The workload run gives 100.00.
 
 Walker port
 ===========
@@ -433,6 +437,20 @@ withdrawn. With ``PF_SHARE`` at 0 no prefetch walk is sent.
 The pages that are prefetched follow the predictor rules in *Fogbow-STLB specification*, section Predictor. A prefetch
 result goes into the prefetch buffer. It reaches the main array only when a lookup hits it there and it is promoted,
 or when a demand has joined its walk. A prefetch walk that faults leaves no trace beyond the ``WALKS_PREFETCH`` count.
+
+Prefetch buffer
+---------------
+
+The prefetch buffer holds 256 translations in 64 sets of four ways, and the set of a page is ``vpn[5:0]``. A fill is
+dropped when its page is already in the set under an overlapping context (same VMID, and either translation global or
+equal ASIDs). Otherwise it writes the lowest-numbered invalid way of the set. When all four ways are valid, it writes
+the way that the set's replacement pointer names, and the pointer then moves to the next way, from way 3 back to
+way 0. The pointer moves only on such a fill, and a promotion or a parity error that invalidates a way leaves it
+where it is.
+
+A core reset sets the pointer of every set to way 0. After a reset the first four fills into a set therefore take
+ways 0 to 3 in order, and the fifth replaces the first. A flush clears the buffer but keeps the pointers, so the fifth
+fill into a set after a flush replaces the way that the pointer named before the flush.
 
 APB port and registers
 ======================

@@ -515,6 +515,75 @@ In ``scan_mode`` the raw ``rst_n`` and ``presetn`` replace the outputs of all th
 holds them inactive during shift and can assert them in capture patterns, so the reset logic of the flip-flops is
 tested.
 
+Verification
+============
+
+The testbench ``tb/stlb_tb.sv`` drives every port of ``stlb`` and checks what comes out against the reference model in
+``tb/stlb_model_pkg.sv``. The model holds the page table behind the walker, the predictor, the sets and replacement
+pointers of the prefetch buffer, and the formula of the lookup rate. Every answer is checked against the page table,
+directed cases also check status and timing, and each run ends by comparing the counters with the testbench's own
+counts. The twelve runs are listed in ``design.json``, and together they take about two seconds of simulation time in
+the simulator that the sign-off uses.
+
+The prefetch buffer's replacement is checked in the ``stride`` run. Before its core reset, set 0 has taken so many
+fills that its pointer stands at way 2. After the reset, five fills into set 0 must replace the first page, so a
+pointer that came out of reset at any other way fails the run. After a flush, set 9 must go on from way 2 where its
+pointer stood.
+
+Mutants
+-------
+
+The sign-off draws 30 mutants over all modules and 20 in control logic. Four of them survived the testbench as it
+stood at RTL freeze. Three change what the ports show in cases that no run reached, and a check at the ports now
+catches each of them. The fourth changes nothing at the ports, which the equivalence checker proves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 40 40
+
+   * - Mutant
+     - Module
+     - Change
+     - Answer
+   * - 19
+     - ``stlb_pfq``
+     - ``!stale_q[entry]`` stuck at 1 for entry 17 where the next prefetch walk is chosen (line 185)
+     - Proved equal to the original. A prefetch-queue entry is valid and stale only after its walk has left, because a
+       flush frees every entry whose walk has not, so the term never decides.
+   * - 91
+     - ``stlb_missq``
+     - The reset condition of ``stale_q[7] <= 1'b0`` inverted (line 351), so entry 7 stays stale for one cycle after
+       a flush and then takes the result of its stale walk
+     - ``flush`` run. A flush comes while all eight miss-queue entries wait for held walks, and the pages are remapped.
+       Every waiter must get RETRY, and the next lookup of each page must walk again and get the new translation.
+   * - 97
+     - ``stlb_apb``
+     - ``prst_n && apb_state_q == APB_IDLE`` stuck at 1 (line 113), so the hold registers load in every ``pclk``
+       cycle in which ``apb_psel`` is high
+     - ``apb_core_reset`` run. Two accesses change their address, data and direction after the setup phase, against
+       the APB protocol, and the block must perform them as presented in the setup phase (section `Clocks`_).
+   * - 99
+     - ``stlb_pfbuf``
+     - The reset term of the pointer update of buffer set 0 stuck at 1 (line 148), so a fill that uses the pointer in a
+       reset cycle moves the pointer instead of clearing it
+     - ``stride`` run. A core reset of one cycle in scan mode, where ``rst_n`` reaches the logic without the two cycles
+       that the synchronizer adds, lands at each of 12 cycles after the walk answer of a fill into the full set 0. Five
+       fills afterwards must replace the first.
+
+Mutant 91 needs entry 7 in use at a flush, which happens only with all eight entries in use. Mutant 99 needs a reset
+that lasts one cycle, which the reset synchronizer never gives in functional use, so the check runs in scan mode. A
+lookup that waits for a held walk keeps the root clock gate open during the pulse, because in scan mode a reset of
+one cycle reaches no gated flip-flop while the gate is closed.
+
+You run the proof with ``make mutant-equiv``, which CI runs too, and it works in ``build/mutant_equiv``.
+For each case in ``tests/mutants/cases.txt`` the script copies the module and its package twice, applies the mutant's
+patch to one copy, synthesizes the mutant, proves the mutant's netlist equal to the mutant's RTL, and then compares
+that netlist with the original RTL from reset under any inputs. A module that is equal under any inputs leaves the
+block unchanged. Reads past the end of the 18-entry queue, which the language leaves open, are fixed the same way in
+both copies, and registers without a reset power up alike in both. The case ``resend`` lets entry 0 send its walk
+again, and the script passes only if the checker proves it different, so the script is seen to fail on a mutant that
+changes the outputs. Both cases take about 20 seconds.
+
 Floorplan
 =========
 
@@ -847,21 +916,40 @@ less than half the budget. The estimate leaves out the lateral drop on
 M8 and M9, because the kit's estimation set has no resistance for them. The sign-off check includes it, with the
 workload power in place of the allowance.
 
+
+Stage estimates and margins
+---------------------------
+
+Each stage of the flow times the block with its own estimate, and the sign-off command times the routed block with
+its own extraction. The estimates are set so that a stage's WNS foretells the sign-off WNS.
+
+- Wires. The kit's wire values read the worst 1,000 setup endpoints about 25 ps (placement) and 31 ps (global
+  route) more pessimistic than the sign-off extraction, mostly in long nets on the upper layers. The flow scales the
+  signal wire value to 0.8 of the kit's resistance and 0.9 of its capacitance, and the layer values to 0.8 and 0.85,
+  which brought the mean difference under 5 ps on three layouts (``runs/r05-stage-draws.rst``).
+- Clock tree. Before the tree is built, each clock has a 40 ps edge and 35 ps more setup uncertainty, which is what
+  the built tree cost the worst register paths against ideal clocks. Clock gates are clocked 60 ps early, because a
+  gate sits ahead of the registers that it drives by the tree below it.
+- Repair. Setup repair at every stage aims at 80 ps, and hold repair keeps that much setup slack, so that hold
+  buffers do not spend the setup slack of a path that they share. Hold repair aims at 25 ps after the clock tree and
+  at global route, and the ECO repairs any hold slack under 15 ps towards 20 ps. A chip top reads hold 4 to 6 ps
+  worse inside a block than the block alone, and 15 ps leaves room for that and for the difference between the
+  flow's extraction and the sign-off extraction.
+
+The margin of each stage is the mean of its error (stage WNS less sign-off WNS) over layouts of other placer seeds,
+and ``make check-stage-margin`` requires every stage of the final layout to land within 25 ps of the sign-off WNS
+after its margin. The tables below are generated from the final run.
+
+.. include:: flow_tables.rst
+
 RTL freeze
 ==========
 
 The RTL is frozen at commit ``ea4ce9a``, the RTL of the first whole sign-off run that passed (run r04).
-``PF_QUEUE_DEPTH`` is 18. The outline that the 52% starting utilization gives for that netlist is frozen with it:
-
-================================ ==================================
-Item                             Value
-================================ ==================================
-Cell area after scan replacement 6,862 um\ :sup:`2`
-Core                             200.934 x 125.550 um (aspect 1.600)
-Die                              209.574 x 134.190 um
-Die area                         28,123 um\ :sup:`2`
-Starting utilization             52.00%
-================================ ==================================
+``PF_QUEUE_DEPTH`` is 18. The outline that the 52% starting utilization gave for that netlist (6,862 um\ :sup:`2` of
+cells after scan replacement) is frozen with it, and ``doc/outline.rst`` gives its figures. The floorplan script keeps
+that core and stops if the core derived from a new netlist differs from it by more than 1% in area. Synthesis with
+the fitted wire values of r06 gives 6,851 um\ :sup:`2`, which the frozen core holds at 51.92% starting utilization.
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test, given in its commit and in
 its run record.

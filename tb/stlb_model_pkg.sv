@@ -345,6 +345,79 @@ package stlb_model_pkg;
     endfunction
   endclass
 
+  // Prefetch buffer of 64 sets by four ways, for pages of one context. A fill
+  // takes the lowest invalid way, else the way of the set's pointer, which
+  // then moves on. A core reset sets every pointer to way 0, a flush keeps them.
+  class buffer_model;
+    bit valid [64][4];
+    bit [36:0] page [64][4];
+    bit [1:0] pointer [64];
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      flush();
+      foreach (pointer[set])
+        pointer[set] = 0;
+    endfunction
+
+    function void flush();
+      foreach (valid[set, way])
+        valid[set][way] = 0;
+    endfunction
+
+    function int way_of(bit [36:0] vpn);
+      for (int way = 0; way < 4; way++)
+        if (valid[vpn[5:0]][way] && page[vpn[5:0]][way] == vpn)
+          return way;
+      return -1;
+    endfunction
+
+    function bit holds(bit [36:0] vpn);
+      return way_of(vpn) >= 0;
+    endfunction
+
+    // Return the page that the fill replaced, or 0
+    function bit [36:0] fill(bit [36:0] vpn);
+      int set = vpn[5:0];
+      int way = -1;
+      bit [36:0] replaced = 0;
+      if (holds(vpn))
+        return 0;
+      for (int candidate = 3; candidate >= 0; candidate--)
+        if (!valid[set][candidate])
+          way = candidate;
+      if (way < 0) begin
+        way = pointer[set];
+        pointer[set] = pointer[set] + 2'd1;
+        replaced = page[set][way];
+      end
+      valid[set][way] = 1;
+      page[set][way] = vpn;
+      return replaced;
+    endfunction
+
+    // A promotion clears the buffer entry
+    function void promote(bit [36:0] vpn);
+      int way = way_of(vpn);
+      if (way >= 0)
+        valid[vpn[5:0]][way] = 0;
+    endfunction
+  endclass
+
+  // Lookup rate in percent. Each S1 slot carries one lookup, install,
+  // promotion or fill half, so the lookups are set against the slots that
+  // the array writes left over.
+  function automatic real lookup_rate_pct(longint lookups, longint cycles, longint installs, longint promotions,
+                                          longint fills);
+    longint free_slots = cycles - installs - promotions - 2 * fills;
+    if (free_slots <= 0)
+      return 0.0;
+    return 100.0 * real'(lookups) / real'(free_slots);
+  endfunction
+
   // pick legal or illegal access bits
   function automatic logic [3:0] pick_access(translation_t entry, random_source random, bit legal);
     logic [3:0] candidates [$];

@@ -24,6 +24,7 @@ module stlb_tb;
   localparam int APB_WATCHDOG = 400;
   localparam int QUIET_WATCHDOG = 40000;
   localparam longint RESULT_WATCHDOG = 20000;
+  localparam int RATE_QUIET_LEAD = 40;
 
   typedef struct {
     lookup_t request;
@@ -201,6 +202,7 @@ module stlb_tb;
   int demand_walks_by_page [bit [44:0]];
   int prefetch_walks_by_page [bit [44:0]];
   logic [3:0] last_walk_access [bit [44:0]];
+  longint retired_at [bit [44:0]];
   int walk_slots_limit = 16;
   int pf_queue_depth = PF_QUEUE_DEPTH;
   int pf_share_limit = 8;
@@ -223,6 +225,7 @@ module stlb_tb;
   int stream_stride [2];
   int traffic_miss_outstanding = 0;
   int hold_miss_target = 7;
+  bit rate_quiet = 0;
 
   // failure reporting
 
@@ -379,7 +382,7 @@ module stlb_tb;
 
   function automatic bit walk_held(walk_t walk);
     bit [44:0] key = walk_key(walk.request.vpn, walk.request.vmid);
-    if (hold_all)
+    if (hold_all || rate_quiet)
       return 1;
     if (hold_page.exists(key))
       return !(release_at.exists(key) && release_at[key] <= cycle);
@@ -493,6 +496,7 @@ module stlb_tb;
     else
       demand_outstanding--;
     walk_presenting = 0;
+    retired_at[key] = cycle;
 
     // set miss response deadlines
     if (deadline_check)
@@ -749,6 +753,10 @@ module stlb_tb;
     int id;
     int draw = random.below(1000);
     bit miss = 0;
+    if (rate_quiet) begin
+      push_request(port, warm_lookup(port, 1), 0, 0, id);
+      return;
+    end
     case (traffic_mode[port])
       TRAFFIC_WORKLOAD: begin
         if (port == 0 && draw < 40 || port == 1 && draw < 20) begin
@@ -916,6 +924,51 @@ module stlb_tb;
       apb_psel <= 0;
       apb_penable <= 0;
     end
+    apb_lock = 0;
+  endtask
+
+  // Present an access in the setup phase and change its direction, address and
+  // write data in the access phase, against the protocol. The block must
+  // perform the access as presented in the setup phase.
+  task automatic apb_transfer_moved(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                                    input bit moved_write, input logic [11:0] moved_address,
+                                    input logic [31:0] moved_data, output logic [31:0] read_data,
+                                    output bit error);
+    int waited = 0;
+    while (apb_lock)
+      @(posedge pclk);
+    apb_lock = 1;
+    error = 0;
+    read_data = 0;
+    @(posedge pclk);
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= write_data;
+    @(posedge pclk);
+    apb_penable <= 1;
+
+    // Move them half a cycle later, away from the edge that samples the setup phase
+    @(negedge pclk);
+    apb_pwrite <= moved_write;
+    apb_paddr <= moved_address;
+    apb_pwdata <= moved_data;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1) begin
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      waited++;
+      if (waited > APB_WATCHDOG) begin
+        fail($sformatf("moved APB access of %h never completed", address));
+        break;
+      end
+    end
+    apb_psel <= 0;
+    apb_penable <= 0;
     apb_lock = 0;
   endtask
 
@@ -1143,53 +1196,60 @@ module stlb_tb;
     $display("[%0t] warmed %0d + %0d pages", $realtime, count_i, count_d);
   endtask
 
+  // Read the rate counters at one end of the window. For the reads the end is
+  // made quiet: only main-array hits are offered and walker answers are held,
+  // so that no array write falls between the counter reads. INSTALLS,
+  // PROMOTIONS and FILLS are read again after LOOKUPS to prove it.
+  task automatic read_rate_counters(string name, output longint lookups, output longint installs,
+                                    output longint promotions, output longint fills, output longint sample_cycle);
+    longint again [3];
+    rate_quiet = 1;
+    wait_cycles(RATE_QUIET_LEAD);
+    read_counter(REG_INSTALLS, installs);
+    read_counter(REG_PROMOTIONS, promotions);
+    read_counter(REG_FILLS, fills);
+    read_counter(REG_LOOKUPS, lookups);
+    sample_cycle = apb_start_cycle;
+    read_counter(REG_INSTALLS, again[0]);
+    read_counter(REG_PROMOTIONS, again[1]);
+    read_counter(REG_FILLS, again[2]);
+    rate_quiet = 0;
+    if (again[0] != installs || again[1] != promotions || again[2] != fills)
+      fail($sformatf({"array writes between the counter reads at the %s of the rate window: ",
+                      "INSTALLS %0d to %0d, PROMOTIONS %0d to %0d, FILLS %0d to %0d"},
+                     name, installs, again[0], promotions, again[1], fills, again[2]));
+  endtask
+
   // measure lookup rate
   task automatic measure_rate(int window, output real rate, output longint cycles, output real start_ns,
                               output real end_ns);
-    longint installs_before;
-    longint promotions_before;
-    longint fills_before;
-    longint installs_after;
-    longint promotions_after;
-    longint fills_after;
-    longint accepted_before;
-    longint start_cycle;
-    longint denominator;
-    longint end_cycle;
-    longint accepted_at [longint];
+    longint lookups [2];
+    longint installs [2];
+    longint promotions [2];
+    longint fills [2];
+    longint sample_cycle [2];
+    longint writes;
 
-    // record lookups per cycle
-    fork
-      begin
-        longint last = cycle + window + 2000;
-        while (cycle < last) begin
-          @(negedge clk);
-          accepted_at[cycle] = accepted_total;
-        end
-      end
-    join_none
-    read_counter(REG_FILLS, fills_before);
-    read_counter(REG_PROMOTIONS, promotions_before);
-    read_counter(REG_INSTALLS, installs_before);
-
-    // The core samples a register about four cycles after psel rises, so
-    // the window runs between those points of the two INSTALLS reads.
-    start_cycle = apb_start_cycle + 4;
-    wait_cycles(window - int'(cycle - start_cycle));
-    read_counter(REG_INSTALLS, installs_after);
-    end_cycle = apb_start_cycle + 4;
-    read_counter(REG_PROMOTIONS, promotions_after);
-    read_counter(REG_FILLS, fills_after);
-    cycles = end_cycle - start_cycle;
-    start_ns = (real'(start_cycle) - 0.5) * period_ns;
-    end_ns = (real'(end_cycle) - 0.5) * period_ns;
-    accepted_before = accepted_at[end_cycle] - accepted_at[start_cycle];
-    denominator = cycles - (installs_after - installs_before) - (promotions_after - promotions_before) -
-                  2 * (fills_after - fills_before);
-    rate = 100.0 * real'(accepted_before) / real'(denominator);
+    // The window runs between the two LOOKUPS reads. Both ends see the
+    // same array writes, so all four counts cover one span of cycles.
+    read_rate_counters("start", lookups[0], installs[0], promotions[0], fills[0], sample_cycle[0]);
+    start_ns = $realtime;
+    wait_cycles(window);
+    end_ns = $realtime;
+    read_rate_counters("end", lookups[1], installs[1], promotions[1], fills[1], sample_cycle[1]);
+    cycles = sample_cycle[1] - sample_cycle[0];
+    writes = (installs[1] - installs[0]) + (promotions[1] - promotions[0]) + 2 * (fills[1] - fills[0]);
+    rate = lookup_rate_pct(lookups[1] - lookups[0], cycles, installs[1] - installs[0],
+                           promotions[1] - promotions[0], fills[1] - fills[0]);
     $display("[%0t] window of %0d cycles: %0d lookups, %0d installs, %0d promotions, %0d fills", $realtime,
-             cycles, accepted_before, installs_after - installs_before, promotions_after - promotions_before,
-             fills_after - fills_before);
+             cycles, lookups[1] - lookups[0], installs[1] - installs[0], promotions[1] - promotions[0],
+             fills[1] - fills[0]);
+
+    // Each S1 slot carries one lookup or one array write, so more than one per
+    // cycle means a counter counted an event that took no slot. One cycle is
+    // allowed for the crossing of the two LOOKUPS reads.
+    if (lookups[1] - lookups[0] + writes > cycles + 1)
+      fail($sformatf("%0d lookups and %0d array write slots in %0d cycles", lookups[1] - lookups[0], writes, cycles));
   endtask
 
   // tests
@@ -1764,30 +1824,42 @@ module stlb_tb;
 
   // spaced stride lookup
   predictor_model stride_model;
-  bit stride_prefetched [bit [36:0]];
+  buffer_model stride_buffer;
   longint stride_buffer_hits = 0;
   longint stride_fills = 0;
   longint stride_misses = 0;
 
-  task automatic stride_lookup(int port, logic [36:0] vpn, bit prefetch_enable, bit [1:0] threshold);
+  // Without settle the task returns at the answer, before the walks that the
+  // lookup starts have ended.
+  task automatic stride_lookup(int port, logic [36:0] vpn, bit prefetch_enable, bit [1:0] threshold,
+                               bit settle = 1);
     bit [36:0] target;
-    bit hit = stride_prefetched.exists(vpn);
+    bit hit = stride_buffer.holds(vpn);
     lookup_response_t response;
     int id;
     if (hit) begin
       stride_buffer_hits++;
-      stride_prefetched.delete(vpn);
+      stride_buffer.promote(vpn);
     end else begin
       stride_misses++;
     end
-    if (stride_model.process(port, vpn, prefetch_enable, threshold, target) && !stride_prefetched.exists(target)) begin
-      stride_prefetched[target] = 1;
+    if (stride_model.process(port, vpn, prefetch_enable, threshold, target) && !stride_buffer.holds(target)) begin
+      void'(stride_buffer.fill(target));
       stride_fills++;
     end
     queue_lookup(port, vpn, VMID_MAIN, ASID_MAIN, legal_access(vpn, VMID_MAIN, ASID_MAIN), 0, id);
     expect_status[id] = hit ? STATUS_HIT : STATUS_FILLED;
     wait_result(id, response);
-    wait_quiet(32);
+    if (settle)
+      wait_quiet(32);
+  endtask
+
+  // Look up the pair of pages that predicts target from a trained distance of 64
+  task automatic predict_page(logic [36:0] target, bit settle = 1);
+    stride_lookup(0, target - 128, 1, 0);
+    stride_lookup(0, target - 64, 1, 0, settle);
+    if (!stride_buffer.holds(target))
+      fail($sformatf("pair did not predict page %h", target));
   endtask
 
   task automatic test_stride();
@@ -1800,10 +1872,12 @@ module stlb_tb;
     bit prefetch_enable;
     bit [1:0] threshold;
     longint value;
+    bit [1:0] set0_pointer;
 
     walk_latency_min = 12;
     walk_latency_max = 12;
     stride_model = new();
+    stride_buffer = new();
     clear_counters();
     base[0] = 37'h0_1000_0000;
     base[1] = 37'h0_1800_0000;
@@ -1911,20 +1985,22 @@ module stlb_tb;
       logic [36:0] target = start + 37'(4 * distance);
       for (int step = 0; step < 4; step++)
         stride_lookup(distance % 2, start + 37'(step * distance), 1, 0);
-      if (stride_prefetched.exists(target) != (walks_for(target, VMID_MAIN, 1) != 0))
+      if (stride_buffer.holds(target) != (walks_for(target, VMID_MAIN, 1) != 0))
         fail($sformatf("distance %0d: model %s page %h, design sent %0d prefetch walks", distance,
-                       stride_prefetched.exists(target) ? "prefetches" : "does not prefetch", target,
+                       stride_buffer.holds(target) ? "prefetches" : "does not prefetch", target,
                        walks_for(target, VMID_MAIN, 1)));
     end
     if (count_walks_prefetch != stride_fills)
       fail($sformatf("%0d prefetch walks after training every index, model %0d", count_walks_prefetch, stride_fills));
     $display("[%0t] every predictor index trained and predicted", $realtime);
 
-    // After a core reset no index may predict, whatever it held.
+    // After a core reset no index may predict, whatever it held. Set 0
+    // took many fills since the last reset, so its pointer has moved.
+    set0_pointer = stride_buffer.pointer[0];
     core_reset(8);
     wait_cycles(20);
     stride_model.reset();
-    stride_prefetched.delete();
+    stride_buffer.reset();
     stride_fills = 0;
     apb_write(REG_PF_THRESHOLD, 0);
     for (int distance = 1; distance <= 256; distance++) begin
@@ -1937,15 +2013,14 @@ module stlb_tb;
     apb_expect(REG_WALKS_PREFETCH, 0, "WALKS_PREFETCH after a core reset");
     $display("[%0t] no index predicted after the core reset", $realtime);
 
-    check_buffer_replacement();
+    check_buffer_replacement(set0_pointer);
     check_counters("after the predictor sweep");
   endtask
 
   // Check replacement in buffer sets filled by predicted pages
-  task automatic check_buffer_replacement();
+  task automatic check_buffer_replacement(bit [1:0] set0_pointer);
     logic [36:0] filled [$];
     logic [36:0] start = 37'h0_7000_0000;
-    lookup_response_t response;
     translation_t entry;
     longint value;
     int hits = 0;
@@ -1954,16 +2029,25 @@ module stlb_tb;
     for (int step = 0; step < 3; step++)
       stride_lookup(0, start + 37'(step * 64), 1, 0);
 
+    // The core reset set every pointer to way 0, so the fifth fill into set 0
+    // replaces the first, whatever the pointer held before.
+    if (set0_pointer == 0)
+      fail("set 0's pointer was at way 0 before the core reset, so its reset value goes untested");
+    fill_set0(37'h0_7080_0000);
+    $display("[%0t] fifth fill into set 0 after the core reset replaced way 0 (way %0d before the reset)", $realtime,
+             set0_pointer);
+    check_short_reset();
+
     // hit every way of set 5 with attr bit 6 set
+    read_counter(REG_FILLS, value);
+    if (value != stride_fills)
+      fail($sformatf("FILLS %0d, model %0d", value, stride_fills));
     for (int index = 0; index < 4; index++) begin
       logic [36:0] target = 37'h0_7100_0005 + 37'(index * 32'h2_0000);
       entry = plain_page(target, VMID_MAIN, ASID_MAIN, 5'b11111);
       entry.attr[6] = 1;
       pages.set_entry(target, VMID_MAIN, ASID_MAIN, entry);
-      stride_lookup(0, target - 128, 1, 0);
-      stride_lookup(0, target - 64, 1, 0);
-      if (!stride_prefetched.exists(target))
-        fail($sformatf("pair did not predict page %h", target));
+      predict_page(target);
       filled.push_back(target);
     end
     foreach (filled[index])
@@ -1974,36 +2058,125 @@ module stlb_tb;
     filled.delete();
     for (int index = 0; index < 6; index++) begin
       logic [36:0] target = 37'h0_7200_0009 + 37'(index * 32'h2_0000);
-      stride_lookup(0, target - 128, 1, 0);
-      stride_lookup(0, target - 64, 1, 0);
+      predict_page(target);
       filled.push_back(target);
     end
     read_counter(REG_FILLS, value);
-    if (value != 10)
-      fail($sformatf("FILLS %0d after ten predicted pages, expected 10", value));
+    if (value != stride_fills)
+      fail($sformatf("FILLS %0d after ten predicted pages, model %0d", value, stride_fills));
     stride_lookup(0, filled[4], 1, 0);
     stride_lookup(0, filled[5], 1, 0);
     for (int index = 0; index < 4; index++) begin
-      lookup_and_wait(1, filled[index], VMID_MAIN, ASID_MAIN, legal_access(filled[index], VMID_MAIN, ASID_MAIN),
-                      response);
-      if (response.status == STATUS_HIT)
+      if (stride_buffer.holds(filled[index]))
         hits++;
+      stride_lookup(1, filled[index], 1, 0);
     end
     if (hits != 2)
-      fail($sformatf("%0d of the four oldest pages still in a set after six fills, expected 2", hits));
-    $display("[%0t] six fills into one buffer set replaced two different ways", $realtime);
+      fail($sformatf("model holds %0d of the four oldest pages after six fills, expected 2", hits));
+    $display("[%0t] six fills into one buffer set replaced ways 0 and 1", $realtime);
+
+    // A flush keeps the pointer, which set 9 left at way 2, so the fifth and
+    // sixth fills after it replace the third and fourth pages.
+    flush_and_wait();
+    stride_buffer.flush();
+    filled.delete();
+    for (int index = 0; index < 6; index++) begin
+      logic [36:0] target = 37'h0_7280_0009 + 37'(index * 32'h2_0000);
+      predict_page(target);
+      filled.push_back(target);
+    end
+    if (stride_buffer.holds(filled[2]) || stride_buffer.holds(filled[3]) || !stride_buffer.holds(filled[0]))
+      fail("model does not replace ways 2 and 3 after the flush");
+    foreach (filled[index])
+      stride_lookup(1, filled[index], 1, 0);
+    $display("[%0t] six fills into one buffer set after a flush replaced ways 2 and 3", $realtime);
 
     // hit a predicted page in every buffer set
     for (int set = 0; set < 64; set++) begin
       logic [36:0] target = 37'h0_7300_0000 + 37'(set * 32'h2_0000) + 37'(set);
-      stride_lookup(0, target - 128, 1, 0);
-      stride_lookup(0, target - 64, 1, 0);
-      if (!stride_prefetched.exists(target))
-        fail($sformatf("pair did not predict page %h", target));
+      predict_page(target);
       stride_lookup(0, target, 1, 0);
     end
     $display("[%0t] a predicted page hit in each of the 64 buffer sets", $realtime);
     wait_quiet(32);
+  endtask
+
+  // Fill five predicted pages into set 0, which must be empty, and look up
+  // the first. The model replaces it, and keeps the other four in the set.
+  task automatic fill_set0(logic [36:0] base);
+    logic [36:0] filled [5];
+    for (int index = 0; index < 5; index++) begin
+      filled[index] = base + 37'(index * 32'h2_0000);
+      predict_page(filled[index]);
+    end
+    for (int index = 0; index < 5; index++)
+      if (stride_buffer.holds(filled[index]) != (index != 0))
+        fail($sformatf("model %s page %0d of five in set 0", index == 0 ? "holds" : "dropped", index));
+    stride_lookup(0, filled[0], 1, 0);
+  endtask
+
+  // Give a core reset of one cycle in scan mode, where rst_n reaches the
+  // logic without its synchronizer. It lands at each cycle around the walk
+  // answer and the fill of a page that replaces a way of the full set 0, and
+  // set 0's pointer must still restart at way 0.
+  task automatic check_short_reset();
+    bit [44:0] key;
+    bit [44:0] waiting_key;
+    logic [36:0] target;
+    logic [36:0] waiting;
+    longint start;
+    int id;
+    for (int offset = 0; offset < 12; offset++) begin
+      target = 37'h0_7400_0000 + 37'(offset * 32'h10_0000);
+      key = walk_key(target, VMID_MAIN);
+      stride_lookup(0, target - 128, 1, 0);
+
+      // A lookup on L1D that waits for a held walk keeps the root clock gate
+      // open, so that the pulse reaches the gated flip-flops. In scan mode the
+      // reset is not stretched to clock them when the gate is closed.
+      waiting = 37'h0_7800_0000 + 37'(offset * 32'h10_0000);
+      waiting_key = walk_key(waiting, VMID_MAIN);
+      hold_page[waiting_key] = 1;
+      queue_lookup(1, waiting, VMID_MAIN, ASID_MAIN, legal_access(waiting, VMID_MAIN, ASID_MAIN), 0, id);
+      wait_walk_seen(waiting, VMID_MAIN, 0, 100);
+
+      // predict the page and wait for its walk answer
+      stride_lookup(0, target - 64, 1, 0, 0);
+      if (!stride_buffer.holds(target))
+        fail($sformatf("pair did not predict page %h", target));
+      start = cycle;
+      while (!retired_at.exists(key)) begin
+        @(negedge clk);
+        if (cycle - start > 200) begin
+          fail($sformatf("prefetch walk for page %h never answered", target));
+          break;
+        end
+      end
+      wait_cycles(offset);
+
+      // Let the synchronizer output stay high while scan_mode switches, and
+      // hold scan_mode until the synchronizer has refilled after the pulse.
+      scan_mode = 1;
+      @(negedge clk);
+      reset_fall_time = $realtime;
+      rst_n = 0;
+      @(negedge clk);
+      rst_n = 1;
+      wait_cycles(4);
+      scan_mode = 0;
+      hold_page.delete(waiting_key);
+      wait_cycles(20);
+      stride_model.reset();
+      stride_buffer.reset();
+      stride_fills = 0;
+
+      // refill set 0 from empty
+      apb_write(REG_PF_THRESHOLD, 0);
+      for (int step = 0; step < 3; step++)
+        stride_lookup(0, 37'h0_7000_0000 + 37'(offset * 32'h10_0000) + 37'(step * 64), 1, 0);
+      fill_set0(37'h0_7480_0000 + 37'(offset * 32'h10_0000));
+    end
+    $display("[%0t] one-cycle core resets in scan mode around a fill left set 0's pointer at way 0", $realtime);
   endtask
 
   task automatic test_starve();
@@ -2116,6 +2289,20 @@ module stlb_tb;
     apb_write(REG_CTRL, 1);
     apb_write(REG_WALK_SLOTS, 16);
     apb_write(REG_PF_SHARE, 8);
+
+    // move the address, data and direction after the setup phase
+    apb_transfer_moved(1, REG_PF_THRESHOLD, 1, 1, REG_WALK_SLOTS, 5, data, error);
+    if (error)
+      fail("write with its signals moved in the access phase gave PSLVERR");
+    note_register_write(REG_PF_THRESHOLD, 1);
+    apb_expect(REG_PF_THRESHOLD, 1, "PF_THRESHOLD written in the setup phase");
+    apb_expect(REG_WALK_SLOTS, 16, "WALK_SLOTS named in the access phase alone");
+    apb_transfer_moved(0, REG_PF_SHARE, 0, 1, REG_PF_SHARE, 3, data, error);
+    if (error || data !== 8)
+      fail($sformatf("read turned into a write in the access phase returned %h, PSLVERR %0d", data, error));
+    apb_expect(REG_PF_SHARE, 8, "PF_SHARE after a read turned into a write in the access phase");
+    apb_write(REG_PF_THRESHOLD, 2);
+    $display("[%0t] accesses took the address, data and direction of their setup phase", $realtime);
 
     // count and clear counters
     for (int index = 0; index < 5; index++)
@@ -2566,6 +2753,44 @@ module stlb_tb;
     wait_quiet(32);
     expect_walks(page, VMID_MAIN, 1, 1, "page whose prefetch walk was out at a flush");
     $display("[%0t] prefetch result from before a flush was dropped", $realtime);
+
+    // Flush with every miss-queue entry waiting for its walk, and remap the
+    // pages. Each waiter must get RETRY, and the next lookup walks again.
+    begin
+      logic [31:0] status;
+      logic [36:0] waiting [8];
+      int waiter_ids [8];
+      hold_all = 1;
+      for (int index = 0; index < 8; index++) begin
+        waiting[index] = 37'h0_0F50_0000 + 37'(index * 40961);
+        pages.set_entry(waiting[index], VMID_MAIN, ASID_MAIN,
+                        plain_page(waiting[index], VMID_MAIN, ASID_MAIN, 5'b11111));
+        queue_lookup(index % 2, waiting[index], VMID_MAIN, ASID_MAIN, ACCESS_READ, 0, waiter_ids[index]);
+        expect_status[waiter_ids[index]] = STATUS_RETRY;
+      end
+      wait_cycles(40);
+      apb_read(REG_STATUS, status);
+      if (status[11:8] != 8)
+        fail($sformatf("STATUS shows %0d miss-queue entries in use, expected 8", status[11:8]));
+      foreach (waiting[index]) begin
+        entry = pages.entry(waiting[index], VMID_MAIN, ASID_MAIN);
+        entry.ppn = entry.ppn ^ 40'h00_00F0_0F00;
+        pages.remap(waiting[index], VMID_MAIN, ASID_MAIN, entry);
+      end
+      flush_and_wait();
+      hold_all = 0;
+      foreach (waiter_ids[index])
+        wait_result(waiter_ids[index], response);
+      wait_quiet(32);
+      foreach (waiting[index]) begin
+        queue_lookup(1 - index % 2, waiting[index], VMID_MAIN, ASID_MAIN, ACCESS_READ, 0, id);
+        expect_status[id] = STATUS_FILLED;
+      end
+      wait_quiet(32);
+      foreach (waiting[index])
+        expect_walks(waiting[index], VMID_MAIN, 2, 0, "page that waited for its walk at a flush");
+    end
+    $display("[%0t] a flush with the miss queue full answered all eight entries RETRY", $realtime);
 
     // flush with lookups and walks in flight
     for (int index = 0; index < 64; index++) begin
