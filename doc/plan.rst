@@ -931,14 +931,16 @@ its own extraction. The estimates are set so that a stage's WNS foretells the si
   the built tree cost the worst register paths against ideal clocks. Clock gates are clocked 60 ps early, because a
   gate sits ahead of the registers that it drives by the tree below it.
 - Repair. Setup repair at every stage aims at 80 ps, and hold repair keeps that much setup slack, so that hold
-  buffers do not spend the setup slack of a path that they share. Hold repair aims at 25 ps after the clock tree and
+  buffers do not spend the setup slack of a path that they share. After the repairs of global route, the slack above
+  80 ps goes back to power and area, so that every layout leaves global route near the same slack
+  (``runs/r11-stage-margins.rst``). Hold repair aims at 25 ps after the clock tree and
   at global route, and the ECO repairs any hold slack under 15 ps towards 20 ps. A chip top reads hold 4 to 6 ps
   worse inside a block than the block alone, and 15 ps leaves room for that and for the difference between the
   flow's extraction and the sign-off extraction.
 
-The margin of each stage is the mean of its error (stage WNS less sign-off WNS) over layouts of other placer seeds,
-and ``make check-stage-margin`` requires every stage of the final layout to land within 25 ps of the sign-off WNS
-after its margin. The tables below are generated from the final run.
+The margin of each stage is the mean of its error (stage WNS less sign-off WNS) over three layouts of other placer
+seeds, and ``make check-stage-margin`` requires every stage of the final layout to land within 25 ps of the sign-off
+WNS after its margin. The tables below are generated from the final run.
 
 .. include:: flow_tables.rst
 

@@ -9,6 +9,25 @@ file mkdir $out_dir
 # from outside is one known input and no port net wanders into the block.
 buffer_ports -inputs -outputs
 
+# Keep the port buffers
+# Setup repair takes out a buffer that it finds on a path with slack to spare,
+# and took the one on rst_n in two of four layouts, so every port buffer is kept.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend port_buffers [$inst getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "repair: [llength $port_buffers] port buffers kept"
+
 # Repair
 estimate_parasitics -placement
 repair_design

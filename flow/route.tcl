@@ -49,6 +49,12 @@ puts "route: global route setup [format %.1f [sta::worst_slack -max -corner ss]]
 repair_design
 repair_timing -setup -setup_margin $::setup_target
 repair_timing -hold -hold_margin $hold_margin -setup_margin $::setup_target
+
+# Give back the slack above the target
+# Sizing all cells together overshoots the target by a different amount on each
+# layout, so the spare slack goes to power and area, and every layout leaves
+# global route near the same slack.
+repair_timing -recover_power 100 -setup_margin $::setup_target
 detailed_placement
 
 # Route globally again

@@ -48,3 +48,6 @@ A table calibrated on seeds 1, 2 and 3 is refused on the same layout::
 Hold at FF signed off between 17.7 and 23.0 ps on the four seeds, against 8.7 to 14.9 ps on the draws of the r04 flow
 (r05). The clock-tree margin has the widest spread, 23.3 ps, close to the 25 ps limit: the tree's skew on the worst
 paths is only known once it is built, and the margins rest on three layouts.
+
+The sign-off checks of this final layout then found ``rst_n`` without its port buffer (r10), so this table was
+replaced by the one of r11.

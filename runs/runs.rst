@@ -20,16 +20,19 @@ r07   n/a     slack, 4     +52.7 to     0         +18.1 to 0         n/a   7,730
               draws        +83.9 ps               +21.5 ps                 7,819
 r08   5c3c751 slack, 4     +105.4 to    0         +14.2 to 0         n/a   7,720 to   spread 16 ps,
               draws        +129.0 ps              +17.8 ps                 7,756      outline moved
-r09   (next)  slack, 4     +100.7 to    0         +17.7 to 0         n/a   7,699 to   spread 23 ps,
-              draws        +128.8 ps              +23.0 ps                 7,821      margins set
+r09   4548058 slack, 4     +100.7 to    0         +17.7 to 0         n/a   7,699 to   spread 23 ps,
+              draws        +128.8 ps              +23.0 ps                 7,821      rst_n unbuffered
+r10   n/a     slack, 4     +105.0 to    0         +18.9 to 0         n/a   7,747 to   spread 33 ps
+              draws        +131.3 ps              +22.4 ps                 7,911
+r11   (this)  slack, 4     +86.7 to     0         +16.1 to 0         n/a   7,716 to   spread 19 ps,
+              draws        +105.4 ps              +21.7 ps                 7,862      margins set
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r08 are draws of one
 flow with placer seeds 1 to 4 (and 5 in r05), each timed by the sign-off command's slack check alone, and the
-spread is that of the stage errors. r06 and r07 ran on uncommitted states of the flow ahead of ``5c3c751``,
-whose changes their records give. Records: ``r01-trial-depth.rst``, ``r02-first-layout.rst``, ``r03-port-buffers.rst``,
+spread is that of the stage errors. r06, r07 and r10 ran on uncommitted states of the flow, whose changes their records give. Records: ``r01-trial-depth.rst``, ``r02-first-layout.rst``, ``r03-port-buffers.rst``,
 ``r04-signoff-pass.rst``, ``r05-stage-draws.rst``, ``r06-estimates.rst``, ``r07-repair-target.rst``,
-``r08-stage-margins.rst``, ``r09-stage-margins.rst``. ``layout.png`` is the routed block of
+``r08-stage-margins.rst``, ``r09-stage-margins.rst``, ``r10-port-buffers.rst``, ``r11-stage-margins.rst``. ``layout.png`` is the routed block of
 r04 (``make runs/layout.png``).
 
 The r03 layout used the eight-row via stacks of the power grid before they were committed in ``c48c7ec``.
