@@ -24,7 +24,7 @@ r09   4548058 slack, 4     +100.7 to    0         +17.7 to 0         n/a   7,699
               draws        +128.8 ps              +23.0 ps                 7,821      rst_n unbuffered
 r10   n/a     slack, 4     +105.0 to    0         +18.9 to 0         n/a   7,747 to   spread 33 ps
               draws        +131.3 ps              +22.4 ps                 7,911
-r11   (this)  slack, 4     +86.7 to     0         +16.1 to 0         n/a   7,716 to   spread 19 ps,
+r11   767b23b slack, 4     +86.7 to     0         +16.1 to 0         n/a   7,716 to   spread 19 ps,
               draws        +105.4 ps              +21.7 ps                 7,862      margins set
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
