@@ -21,24 +21,34 @@ final DEF by ``scripts/outline.py`` (``make doc/outline.rst``).
 Hand-off
 ========
 
+``make handoff`` builds every view from the routed database into ``build/stlb/handoff``, and ``make views`` copies the
+LEF and the Liberty models into ``views/``, where they are committed. Each sign-off run compares the committed views
+with the ones just built.
+
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 24 76
 
    * - View
      - Contents
-   * - GDS
+   * - ``stlb.gds``
      - Full layout of ``stlb``. The kit has no layout for its SRAM macros, so their cells are empty.
-   * - LEF
-     - Abstract of the outline, the signal pins and the M9 supply pins
-   * - Liberty
-     - Timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
-   * - Netlist
-     - Verilog of the routed block, with scan stitched and without taps and fillers
-   * - SPEF
-     - Parasitics of the routed block
-   * - SDC
-     - One constraint set for each mode, functional (``func``) and scan shift (``shift``)
+   * - ``stlb.lef``
+     - Abstract with the outline, the signal pins on M4 and M5, the VDD and VSS straps on M9 as supply pins, and an
+       obstruction over the whole outline on every layer from M1 to M9
+   * - ``stlb_ss.lib``, ``stlb_tt.lib``, ``stlb_ff.lib``
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``stlb.v``, ``stlb_physical.v``
+     - Verilog of the routed block with scan stitched, without and with taps, fillers and decaps
+   * - ``stlb.spef``
+     - Parasitics of the routed block. The kit ships one set of extraction rules, so one file serves every corner.
+   * - ``stlb_func.sdc``, ``stlb_shift.sdc``
+     - Constraints of each mode as the timer holds them on the routed block, with the port budgets as numbers
+
+Each Liberty model is written in a session of its own with only its corner loaded, and from constraints without
+input driving cells, so you add your own drivers and the fast model carries the fast clock-to-output. Its setup and
+hold at the inputs include the block's 5% derates, and its clock-to-output leaves them to your own. The model does not
+keep the delay bound on ``rst_n`` and ``presetn``, so you must state it again in your constraints (see Resets).
 
 Every figure that rests on the SRAM views (macro timing, macro power and the IR drop under the macros) is an estimate,
 because the kit gives those views at the typical corner only.
@@ -75,9 +85,31 @@ Supplies
 The supply pins are the block's own VDD and VSS straps on M9, 1.6 um wide with a pair every 21.6 um. M8 and M9 carry
 power over the whole block, so your power grid should connect to the M9 straps where it crosses them.
 
-The block is sized for a static drop of 2% on each rail (14 mV at 0.70 V), measured from its M9 pins. This budget adds
-to the drop of the grid above, so your chip grid must keep its own drop to the block's pins within the die budget less
-those 2%.
+The block is sized for a static drop of 2% on each rail (14 mV at 0.70 V), measured from its M9 pins at the workload's
+power. The sign-off check of the released layout (run r12) read 1.37% on VDD and 1.52% on VSS. Drops add, so
+your chip grid must keep its own drop to the block's pins within the die budget less the block's own figure, and at
+least within the die budget less 2%.
+
+Power
+=====
+
+The own power check of run r12 (``make checks``) simulated the routed netlist with its parasitics at TT and 1.25 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run of the testbench
+     - Standard cells
+     - SRAM macros
+   * - Workload, both L1 ports every cycle
+     - 13.13 mW
+     - 16.29 mW
+   * - Idle, ``clk`` running
+     - 0.68 mW (5.2% of full load)
+     - 0.90 mW
+
+The macro figures come from the SRAMs' typical-only views and are estimates.
 
 Clocks
 ======
@@ -97,8 +129,53 @@ Clocks
      - APB clock, asynchronous to ``clk``
 
 The SDC budgets each port from the mean clock arrival at the port registers, so the latency of the block's clock tree
-is yours to balance at the chip level. In the first routed run that latency was about 370 ps at SS and 224 ps at FF,
-and every port register stood within 15 ps of the mean. In scan shift both clocks run at 10 ns.
+is yours to balance at the chip level. On the released layout (run r12) that mean was 322.5 ps at SS and 192.2 ps at
+FF, timed with the sign-off parasitics by ``make port-margins``, and the sign-off clock check read a port skew of
+17.0 ps against its 62.5 ps limit. In scan shift both clocks run at 10 ns.
+
+Port timing
+===========
+
+The outside share of each path is the budget below, counted from the mean clock arrival at the port registers. The
+block keeps the rest of the period, and the table gives what it left on the released layout (run r12) at the worst
+port of each group, setup at SS and hold at FF with the sign-off parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 20 20
+
+   * - Ports
+     - Outside budget
+     - Setup left (ps)
+     - Hold left (ps)
+   * - L1 inputs
+     - 500 ps of 1,250 ps before the block
+     - 174.2
+     - 33.2
+   * - L1 outputs
+     - 500 ps of 1,250 ps after the block
+     - 264.7
+     - 25.6
+   * - Walker inputs
+     - 625 ps of 1,250 ps before the block
+     - 98.7
+     - 36.4
+   * - Walker outputs
+     - 625 ps of 1,250 ps after the block
+     - 157.5
+     - 27.9
+   * - APB inputs
+     - 5 ns of 10 ns before the block
+     - 4,373.0
+     - 25.3
+   * - APB outputs
+     - 5 ns of 10 ns after the block
+     - 4,439.0
+     - 57.2
+
+Hold at the ports is counted with a minimum outside delay of 0 and 8 ps of hold uncertainty. A chip top read hold 4 to
+6 ps worse inside a block than the block alone, which these figures leave room for. The scan ports have 40% of their
+chain's clock period outside.
 
 Resets
 ======
@@ -120,6 +197,10 @@ flip-flops reset synchronously, so both clocks must run while the resets are ass
      - ``apb_pready`` falls at once, and the APB side of the bridge is reset. No register changes, and lookups and
        walks go on.
 
+Each reset must reach its synchronizers within one period of its own clock (1.25 ns for ``rst_n``, 10 ns for
+``presetn``). The block's SDC states that bound with ``set_max_delay -ignore_clock_latency``, and the timing models
+do not carry it, so you must state it again at the chip level.
+
 At power-up you must assert both resets, because the APB side of the bridge starts only from an APB reset, and the
 registers take their reset values only from a core reset.
 
@@ -135,8 +216,33 @@ full load with ``clk`` running, so you can keep ``clk`` on in a shallow idle sta
 Scan
 ====
 
-The block has nine scan chains. ``scan_in[7:0]`` and ``scan_out[7:0]`` are eight chains on ``clk``, and bit 8 is one
-chain on ``pclk``. In functional use you must hold ``scan_en`` and ``scan_mode`` low.
+The block has nine scan chains, each from ``scan_in[N]`` to ``scan_out[N]``, stitched by location after placement. The
+lengths are those of the released layout (``build/stlb/place/chains.rpt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+     - Output
+   * - 0 and 1
+     - ``clk``
+     - 1,063
+     - inverted
+   * - 2 to 7
+     - ``clk``
+     - 1,062
+     - true
+   * - 8
+     - ``pclk``
+     - 84
+     - true
+
+The scan flip-flops have only an inverted output, so a chain's polarity depends on its count of flip-flops. The own
+scan check shifts a pattern through every chain of the routed netlist. In functional use you must hold ``scan_en`` and
+``scan_mode`` low.
 
 For shift, drive ``scan_en`` and ``scan_mode`` high and hold ``rst_n`` and ``presetn`` inactive. ``scan_en`` also
 opens every clock gate. With ``scan_mode`` high the raw resets bypass the reset synchronizers, so capture patterns can
@@ -154,3 +260,13 @@ as follows.
 
 Lookups need not be stopped. They wait in the port buffers during the flush, and lookups that waited for a walk are
 answered RETRY. After FLUSH_BUSY reads 0, no response carries a translation from before the flush.
+
+What the block does not cover
+=============================
+
+- The kit has no layout for its SRAM macros, so their cells are empty in the GDS, and their timing and power views
+  are typical only. Paths through the SRAMs are timed with a 10% derate each way, and every figure that uses them is
+  an estimate.
+- The sign-off DRC on ASAP7 checks a sample of the layout's windows, not every window, as its own report states.
+- The hold figures are those of the block alone. Time hold again with the block in place, since a chip top read it
+  4 to 6 ps worse inside a block.

@@ -1,6 +1,6 @@
-=======================================
+========================================
 r09: stage margins on the frozen outline
-=======================================
+========================================
 
 The flow of r08 was run again with the frozen core of 200.934 x 125.550 um, on the same four seeds
 (``make layout PLACE_SEED=N BUILD=build/r09/seedN``, then ``signoff run signoff/stlb.toml -D layout=build/r09/seedN
