@@ -47,8 +47,9 @@ What was run
        29 checks passed, ``runs/signoff.csv`` written) and the own checks (scan shift, four-state reset, SLVT share,
        idle power, RC correlation, stage margins, floorplan plan, outline table, hand-off views), all passing
    * - r13
-     - The same from a clean checkout with ``SIGNOFF_ARGS=--release``, and ``make handoff``, which gave the same
-       figures and views
+     - The same from a clean checkout of commit ``57c66ca`` with ``SIGNOFF_ARGS=--release`` (SIGNOFF PASS, 30 checks
+       passed, the record compared), and ``make handoff``. The layout, every figure and the views equalled r12's; the
+       GDS differed only in its dates.
    * - CI
      - ``.ci/run`` from a clean clone with an empty home folder: the function checks (design, bench, coverage,
        mutants), the flow through placement with the floorplan check and its bad case, equivalence of the placed

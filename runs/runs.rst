@@ -27,6 +27,8 @@ r10   n/a     slack, 4     +105.0 to    0         +18.9 to 0         n/a   7,747
 r11   767b23b slack, 4     +86.7 to     0         +16.1 to 0         n/a   7,716 to   spread 19 ps,
               draws        +105.4 ps              +21.7 ps                 7,862      margins set
 r12   1a9f5b8 sign-off     +95.7 ps     0         +19.2 ps 0         0     7,743      SIGNOFF PASS
+r13   57c66ca release      +95.7 ps     0         +19.2 ps 0         0     7,743      SIGNOFF PASS,
+                                                                                      release bars
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
@@ -34,7 +36,7 @@ flow with placer seeds 1 to 4 (and 5 in r05), each timed by the sign-off command
 is that of the stage errors. r06, r07 and r10 ran on uncommitted states of the flow, whose changes their records
 give. Records: ``r01-trial-depth.rst``, ``r02-first-layout.rst``, ``r03-port-buffers.rst``, ``r04-signoff-pass.rst``,
 ``r05-stage-draws.rst``, ``r06-estimates.rst``, ``r07-repair-target.rst``, ``r08-stage-margins.rst``,
-``r09-stage-margins.rst``, ``r10-port-buffers.rst``, ``r11-stage-margins.rst``, ``r12-signoff.rst``. ``layout.png``
+``r09-stage-margins.rst``, ``r10-port-buffers.rst``, ``r11-stage-margins.rst``, ``r12-signoff.rst``, ``r13-release.rst``. ``layout.png``
 is the routed block of r12 (``make runs/layout.png``), and ``floorplan.png`` its placement with the macros, halos
 and regions (``make runs/floorplan.png``).
 
