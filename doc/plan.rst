@@ -115,8 +115,8 @@ them. "Free" in the table is the always-on branch of ``clk``, and "gated" is the
      - ``pclk`` and free
      - APB slave and the request and acknowledge handshake into the core domain
    * - ``stlb_cg``
-     - ``u_cg_root``
-     - free
+     - ``u_cg_root``, and ``u_cg`` or ``u_cg_key`` and ``u_cg_translation`` in the register groups
+     - free, and gated
      - Clock gate wrapper around ``ICGx2_ASAP7_75t_R``
    * - ``stlb_rstsync``
      - ``u_rstsync_core``, ``u_rstsync_port``, ``u_rstsync_apb``
@@ -132,7 +132,9 @@ them. "Free" in the table is the always-on branch of ``clk``, and "gated" is the
      - One wrapper per macro type (``fakeram_256x128``, ``fakeram7_64x256``, ``fakeram_256x64``)
 
 The read data of an SRAM wrapper is valid only in the cycle after a read, and no unit uses it at any other time. A
-write stores the whole word. A read and a write to the same address in one cycle return the old word.
+write stores the whole word. A read and a write to the same address in one cycle return the old word. A way or bank
+macro whose ways are all invalid in the set is not read for a lookup (see Clock gating), so S2 sees its older data,
+and the S1 valid bits, registered for S2, mask it in every compare and select.
 
 Entry formats
 -------------
@@ -218,8 +220,9 @@ and it then sits in its port buffer. It moves through three stages.
      - Work
    * - 1
      - S1
-     - The slot arbiter picks the lookup. Its index goes to all six lookup macros, and the valid and LRU flip-flops are
-       read. The page and context are registered for the queue compares.
+     - The slot arbiter picks the lookup. The valid and LRU flip-flops of its set are read, and its index goes to each
+       of the six lookup macros that holds a valid way of the set. The page and context are registered for the
+       queue compares.
    * - 2
      - S2
      - The macros' read data is compared in eight ways (four main, four buffer), and the main array wins over the
@@ -487,6 +490,45 @@ The wide port registers sit behind leaf clock gates that open only when they loa
 including the macros, the valid and LRU flip-flops, the queues, the predictor and the registers and counters.
 Synthesis adds fine clock gates on wide enabled registers behind the root gate. All clock gates take
 ``scan_en`` as their test enable.
+
+Register groups that load rarely have gates of their own in the RTL behind the root gate. Each enable is a superset of
+the group's loads and comes from registers, so that it settles well ahead of the gate's clock. The exact load
+condition stays in the data path of the group.
+
+.. list-table:: Register-group clock gates
+   :header-rows: 1
+   :widths: 30 14 12 44
+
+   * - Registers
+     - Gates
+     - Flip-flops
+     - Enable
+   * - ``u_array`` valid and LRU bits, ``set_group[0:31]``
+     - 32
+     - 1,792
+     - A write into one of the group's eight sets, the S2 read of one of them, the S3 set, reset or flush
+   * - ``u_pfq`` keys, ``key_store[0:17]``
+     - 18
+     - 1,098
+     - The entry is the first free one
+   * - ``u_missq`` keys, ``entry_store[0:7]``
+     - 8
+     - 488
+     - The entry is the first free one
+   * - ``u_missq`` translations, ``entry_store[0:7]``
+     - 8
+     - 640
+     - The entry is valid
+   * - ``u_regs`` upper 24 bits of each counter, ``count[0:12]``
+     - 13
+     - 312
+     - Reset, any APB write, or a low byte of 252 or more, from which an increment of up to 3 can carry
+
+The lookup reads only the macros that can hit. A main-array way macro is enabled for a lookup or a write only where
+the set's valid bit of that way is set, and for the way that a write fills. A buffer bank is enabled for a lookup only
+where one of its two ways is valid in the set, and for every fill read and write. In the workload this leaves way 2
+with 60% and way 3 with 17% of the lookups, and the buffer banks with their fills
+(``runs/r16-power-reads.rst``).
 
 The enable register loads a busy term in each cycle. The term is true for any of these:
 

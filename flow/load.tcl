@@ -67,8 +67,9 @@ set dbu [$block getDbUnitsPerMicron]
 # tree cost the worst 1,000 register paths 34 to 37 ps against ideal clocks with a
 # 40 ps edge, so until the tree stands each clock gets that edge and 35 ps more
 # setup uncertainty. Clock gates sit ahead of their registers by the tree below
-# them, 60 ps at the median of 166 gates, so their enables are timed that much
-# earlier (runs/r05-stage-draws.rst).
+# them, 60 ps at the median of 166 gates in r05 and 76 ps of 239 gates in r16, so
+# their enables are timed 60 ps earlier. Each gate enable keeps over 200 ps of
+# setup slack before the tree, which covers the difference.
 if {![info exists ::clock_tree_built]} {
   foreach clock {clk pclk} {
     set_clock_transition 40 [get_clocks $clock]

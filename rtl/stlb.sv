@@ -385,6 +385,7 @@ module stlb
   stlb_array u_array (
     .clk                      (gated_clk),
     .rst_n                    (core_rst_n),
+    .scan_en                  (scan_en),
     .s1_read                  (s1_read),
     .s1_set                   (s1_set),
     .s1_install               (s1_install),
@@ -446,6 +447,7 @@ module stlb
   stlb_missq u_missq (
     .clk                  (gated_clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .s1_compare           (s1_compare),
     .s1_key               (s1_key),
     .s3_miss              (s3_miss),
@@ -494,6 +496,7 @@ module stlb
   ) u_pfq (
     .clk                 (gated_clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .s1_compare          (s1_compare),
     .s1_key              (s1_key),
     .s3_waiting          (pf_waiting),
@@ -599,6 +602,7 @@ module stlb
   ) u_regs (
     .clk                 (gated_clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .access_valid        (access_valid),
     .access_write        (access_write),
     .access_address      (access_address),

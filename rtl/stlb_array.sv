@@ -5,6 +5,7 @@ module stlb_array
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // S1 slot
   input  logic               s1_read,
@@ -52,8 +53,9 @@ module stlb_array
   output logic               event_promotion
 );
 
-  logic [3:0]   valid_q [256];
-  logic [2:0]   lru_q [256];
+  logic [3:0]   set_valid_bits [256];
+  logic [2:0]   set_lru_bits [256];
+  logic [31:0]  group_open;
   logic [7:0]   address;
   logic [7:0]   write_address;
   logic [3:0]   write_valid;
@@ -61,6 +63,7 @@ module stlb_array
   logic [127:0] write_word;
   logic [3:0]   write_way;
   logic [3:0]   set_valid;
+  logic [3:0]   way_enable;
   logic [2:0]   set_lru;
   logic [7:0]   s2_set_q;
   logic         s2_read_q;
@@ -111,9 +114,9 @@ module stlb_array
   assign write         = s1_install | s1_promotion;
   assign write_address = s1_install ? install_set : slot_vpn_q[head][7:0];
   assign address       = write ? write_address : s1_set;
-  assign set_valid     = valid_q[address];
-  assign write_valid   = valid_q[write_address];
-  assign set_lru       = lru_q[write_address];
+  assign set_valid     = set_valid_bits[address];
+  assign write_valid   = set_valid_bits[write_address];
+  assign set_lru       = set_lru_bits[write_address];
 
   always_comb begin
     write_word = s1_install ? install_word : main_entry(slot_vpn_q[head], slot_translation_q[head], 1'b1);
@@ -150,11 +153,16 @@ module stlb_array
   assign buffer_clear_set = slot_buffer_set_q[head];
   assign buffer_clear_way = slot_buffer_way_q[head];
 
+  // Read only the valid ways
+  // Every valid way is read on a write too, so that S2 can find an older copy of the written page.
+  // S2 masks the data of invalid ways, so those macros stay idle, and the written way is enabled
+  // by its write.
+  assign way_enable = {4{s1_read | write}} & set_valid | (write ? write_way : 4'd0);
+
   // Four way macros
-  // Every way is read on a write too, so that S2 can find an older copy of the written page.
   stlb_sram_256x128 u_way0 (
     .clk          (clk),
-    .chip_enable  (s1_read | write),
+    .chip_enable  (way_enable[0]),
     .write_enable (write & write_way[0]),
     .address      (address),
     .write_data   (write_word),
@@ -163,7 +171,7 @@ module stlb_array
 
   stlb_sram_256x128 u_way1 (
     .clk          (clk),
-    .chip_enable  (s1_read | write),
+    .chip_enable  (way_enable[1]),
     .write_enable (write & write_way[1]),
     .address      (address),
     .write_data   (write_word),
@@ -172,7 +180,7 @@ module stlb_array
 
   stlb_sram_256x128 u_way2 (
     .clk          (clk),
-    .chip_enable  (s1_read | write),
+    .chip_enable  (way_enable[2]),
     .write_enable (write & write_way[2]),
     .address      (address),
     .write_data   (write_word),
@@ -181,7 +189,7 @@ module stlb_array
 
   stlb_sram_256x128 u_way3 (
     .clk          (clk),
-    .chip_enable  (s1_read | write),
+    .chip_enable  (way_enable[3]),
     .write_enable (write & write_way[3]),
     .address      (address),
     .write_data   (write_word),
@@ -211,15 +219,64 @@ module stlb_array
   assign s2_valid       = s2_valid_q;
   assign s2_written_way = s2_written_q;
 
-  // Update valid bits
-  // A write sets its way after the clears of the same cycle, so a fresh install is never lost.
-  always_ff @(posedge clk) begin
-    for (int set = 0; set < 256; set++) begin
-      if (!rst_n || flush_now) begin
-        valid_q[set] <= '0;
-      end else begin
-        valid_q[set] <= (valid_q[set] & ~clear_mask(set)) | (write && write_address == 8'(set) ? write_way : 4'd0);
+  // Open the set groups that can change
+  // Sets are clocked in groups of eight. A group opens for a write into it, for the
+  // duplicate clear of the read in S2 and for the hit, parity clear and LRU touch of
+  // the set in S3, so each enable comes from registers and the S1 slot alone.
+  always_comb begin
+    group_open = '0;
+    if (!rst_n || flush_now) begin
+      group_open = '1;
+    end
+    if (write) begin
+      group_open[write_address[7:3]] = 1'b1;
+    end
+    if (s2_read_q) begin
+      group_open[s2_set_q[7:3]] = 1'b1;
+    end
+    group_open[s3_set[7:3]] = 1'b1;
+  end
+
+  for (genvar group = 0; group < 32; group++) begin : set_group
+    logic       group_clk;
+    logic [3:0] valid_q [8];
+    logic [2:0] lru_q [8];
+
+    stlb_cg u_cg (
+      .clk         (clk),
+      .enable      (group_open[group]),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    // Update valid bits
+    // A write sets its way after the clears of the same cycle, so a fresh install is never lost.
+    always_ff @(posedge group_clk) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        if (!rst_n || flush_now) begin
+          valid_q[offset] <= '0;
+        end else begin
+          valid_q[offset] <= (valid_q[offset] & ~clear_mask(group * 8 + offset))
+                           | (write && write_address == 8'(group * 8 + offset) ? write_way : 4'd0);
+        end
       end
+    end
+
+    // Update tree pseudo-LRU on hits and writes
+    always_ff @(posedge group_clk) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        if (s3_hit_way != 4'd0 && s3_set == 8'(group * 8 + offset)) begin
+          lru_q[offset] <= lru_touch(lru_q[offset], s3_hit_way);
+        end
+        if (write && write_address == 8'(group * 8 + offset)) begin
+          lru_q[offset] <= lru_touch(lru_q[offset], write_way);
+        end
+      end
+    end
+
+    for (genvar offset = 0; offset < 8; offset++) begin : set_read
+      assign set_valid_bits[group * 8 + offset] = valid_q[offset];
+      assign set_lru_bits[group * 8 + offset]   = lru_q[offset];
     end
   end
 
@@ -227,18 +284,6 @@ module stlb_array
     clear_mask = (s2_read_q && s2_set_q == 8'(set) ? s2_duplicate : 4'd0)
                | (s3_set == 8'(set) ? s3_parity_clear : 4'd0);
   endfunction
-
-  // Update tree pseudo-LRU on hits and writes
-  always_ff @(posedge clk) begin
-    for (int set = 0; set < 256; set++) begin
-      if (s3_hit_way != 4'd0 && s3_set == 8'(set)) begin
-        lru_q[set] <= lru_touch(lru_q[set], s3_hit_way);
-      end
-      if (write && write_address == 8'(set)) begin
-        lru_q[set] <= lru_touch(lru_q[set], write_way);
-      end
-    end
-  end
 
   function automatic logic [2:0] lru_touch(logic [2:0] lru, logic [3:0] way);
     lru_touch = lru;

@@ -5,6 +5,7 @@ module stlb_missq
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Registered copy of the S1 key
   input  logic         s1_compare,
@@ -75,9 +76,9 @@ module stlb_missq
   logic         valid_q [ENTRIES];
   logic         stale_q [ENTRIES];
   state_t       state_q [ENTRIES];
-  key_t         key_q [ENTRIES];
+  key_t         entry_key [ENTRIES];
   logic [3:0]   walk_access_q [ENTRIES];
-  translation_t translation_q [ENTRIES];
+  translation_t entry_translation [ENTRIES];
   logic         mismatch_q [ENTRIES];
   logic         installed_q [ENTRIES];
   logic [1:0]   age_q [ENTRIES];
@@ -143,11 +144,11 @@ module stlb_missq
     for (int entry = 0; entry < ENTRIES; entry++) begin
       s2_join_match[entry] = s2_compare_q && valid_q[entry] && !stale_q[entry]
                           && state_q[entry] != STATE_HELD
-                          && key_q[entry] == s2_key_q;
+                          && entry_key[entry] == s2_key_q;
       s2_translation_match[entry] = s2_compare_q && valid_q[entry] && !stale_q[entry]
                                  && state_q[entry] == STATE_HELD
-                                 && key_q[entry].vpn == s2_key_q.vpn
-                                 && context_match(translation_q[entry], s2_key_q.asid, s2_key_q.vmid);
+                                 && entry_key[entry].vpn == s2_key_q.vpn
+                                 && context_match(entry_translation[entry], s2_key_q.asid, s2_key_q.vmid);
     end
   end
 
@@ -166,7 +167,7 @@ module stlb_missq
   always_ff @(posedge clk) begin
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
       if (s2_translation_match[entry]) begin
-        s3_translation_q <= translation_q[entry];
+        s3_translation_q <= entry_translation[entry];
       end
     end
   end
@@ -248,7 +249,7 @@ module stlb_missq
   end
 
   assign send_access = walk_access_q[send_index];
-  assign send_key    = key_q[send_index];
+  assign send_key    = entry_key[send_index];
 
   // Pick the next install
   always_comb begin
@@ -276,8 +277,8 @@ module stlb_missq
   always_ff @(posedge clk) begin
     if (!install_valid_q) begin
       install_index_q <= install_pick;
-      install_set_q   <= key_q[install_pick].vpn[7:0];
-      install_word_q  <= main_entry(key_q[install_pick].vpn, translation_q[install_pick], 1'b0);
+      install_set_q   <= entry_key[install_pick].vpn[7:0];
+      install_word_q  <= main_entry(entry_key[install_pick].vpn, entry_translation[install_pick], 1'b0);
     end
   end
 
@@ -298,7 +299,7 @@ module stlb_missq
           waiter_status[entry][waiter] = STATUS_RETRY;
         end else if (state_q[entry] == STATE_FAULTED) begin
           waiter_status[entry][waiter] = STATUS_FAULT;
-        end else if (permission_fault(waiter_access_q[entry][waiter], translation_q[entry].perm)) begin
+        end else if (permission_fault(waiter_access_q[entry][waiter], entry_translation[entry].perm)) begin
           waiter_status[entry][waiter] = STATUS_FAULT;
         end else begin
           waiter_status[entry][waiter] = STATUS_FILLED;
@@ -326,7 +327,7 @@ module stlb_missq
       response_valid[port]   = port_pick_valid[port] && !port_busy[port];
       response_data[port]    = response_word(waiter_tag_q[port_pick_entry[port]][port_pick_waiter[port]],
                                              waiter_status[port_pick_entry[port]][port_pick_waiter[port]],
-                                             translation_q[port_pick_entry[port]]);
+                                             entry_translation[port_pick_entry[port]]);
     end
   end
 
@@ -343,6 +344,46 @@ module stlb_missq
     end
   end
 
+  // Gate the key and translation clocks of each entry
+  // A key loads only on an allocation into the first free entry, and a translation only
+  // while its entry is valid. Both enables come from registers, so they settle early.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : entry_store
+    logic         key_clk;
+    logic         translation_clk;
+    key_t         key_q;
+    translation_t translation_q;
+
+    stlb_cg u_cg_key (
+      .clk         (clk),
+      .enable      (free_index == 3'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (key_clk)
+    );
+
+    stlb_cg u_cg_translation (
+      .clk         (clk),
+      .enable      (valid_q[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (translation_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      if (rst_n && s3_allocated && free_index == 3'(entry)) begin
+        key_q <= request_key(s3_request);
+      end
+    end
+
+    always_ff @(posedge translation_clk) begin
+      if (rst_n && !(s3_allocated && free_index == 3'(entry)) && valid_q[entry]
+          && deliver_valid && deliver_index == 3'(entry) && !stale_q[entry] && deliver_ok) begin
+        translation_q <= fragment_translation(deliver_translation, key_q.vpn);
+      end
+    end
+
+    assign entry_key[entry]         = key_q;
+    assign entry_translation[entry] = translation_q;
+  end
+
   // Update entry state
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -357,7 +398,6 @@ module stlb_missq
         valid_q[entry]          <= 1'b1;
         stale_q[entry]          <= 1'b0;
         state_q[entry]          <= pf_sent ? STATE_ATTACHED : STATE_SEND;
-        key_q[entry]            <= request_key(s3_request);
         walk_access_q[entry]    <= s3_request.access;
         installed_q[entry]      <= 1'b0;
         mismatch_q[entry]       <= 1'b0;
@@ -391,8 +431,7 @@ module stlb_missq
             state_q[entry] <= STATE_HELD;
           end else if (deliver_ok) begin
             state_q[entry]       <= STATE_HELD;
-            translation_q[entry] <= fragment_translation(deliver_translation, key_q[entry].vpn);
-            mismatch_q[entry]    <= !context_match(deliver_translation, key_q[entry].asid, key_q[entry].vmid);
+            mismatch_q[entry]    <= !context_match(deliver_translation, entry_key[entry].asid, entry_key[entry].vmid);
           end else if (deliver_prefetch) begin
             state_q[entry] <= STATE_SEND;
           end else begin
@@ -478,7 +517,7 @@ module stlb_missq
   always_comb begin
     predict_duplicate = s3_compare_q && s3_key_q == predict_key;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      predict_duplicate = predict_duplicate || (valid_q[entry] && key_q[entry] == predict_key);
+      predict_duplicate = predict_duplicate || (valid_q[entry] && entry_key[entry] == predict_key);
     end
   end
 
@@ -505,7 +544,7 @@ module stlb_missq
       one_walk_per_page: assert property (@(posedge clk) disable iff (!rst_n)
         !(valid_q[first] && valid_q[second] && !stale_q[first] && !stale_q[second]
           && state_q[first] != STATE_HELD && state_q[second] != STATE_HELD
-          && key_q[first] == key_q[second]));
+          && entry_key[first] == entry_key[second]));
     end
   end
 

@@ -42,6 +42,7 @@ module stlb_pfbuf
   logic         duplicate;
   logic [255:0] merged_row [2];
   logic         bank_write [2];
+  logic         bank_read [2];
   key_t         fill_key;
 
   assign address   = (s1_fill_read || s1_fill_write) ? fill_vpn[5:0] : s1_set;
@@ -100,10 +101,15 @@ module stlb_pfbuf
 
   assign fill_written = s1_fill_write & ~duplicate;
 
+  // Read a bank for a lookup only where the set holds a valid way in it
+  // The lookup compare masks the data of invalid ways, so a bank with none is left idle.
+  assign bank_read[0] = s1_read && (set_valid[0] || set_valid[1]);
+  assign bank_read[1] = s1_read && (set_valid[2] || set_valid[3]);
+
   // Two bank macros, ways 0 and 1 in bank 0
   stlb_sram_64x256 u_bank0 (
     .clk          (clk),
-    .chip_enable  (s1_read | s1_fill_read | bank_write[0]),
+    .chip_enable  (bank_read[0] | s1_fill_read | bank_write[0]),
     .write_enable (bank_write[0]),
     .address      (address),
     .write_data   (merged_row[0]),
@@ -112,7 +118,7 @@ module stlb_pfbuf
 
   stlb_sram_64x256 u_bank1 (
     .clk          (clk),
-    .chip_enable  (s1_read | s1_fill_read | bank_write[1]),
+    .chip_enable  (bank_read[1] | s1_fill_read | bank_write[1]),
     .write_enable (bank_write[1]),
     .address      (address),
     .write_data   (merged_row[1]),

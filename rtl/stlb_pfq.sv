@@ -7,6 +7,7 @@ module stlb_pfq
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Registered copy of the S1 key
   input  logic         s1_compare,
@@ -73,7 +74,8 @@ module stlb_pfq
   logic             sent_q [DEPTH];
   logic             joined_q [DEPTH];
   logic [2:0]       join_index_q [DEPTH];
-  key_t             key_q [DEPTH];
+  key_t             entry_key [DEPTH];
+  logic [DEPTH-1:0] key_open;
 
   logic             s2_compare_q;
   key_t             s2_key_q;
@@ -116,7 +118,7 @@ module stlb_pfq
   // Compare entries in S2
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      s2_match[entry] = s2_compare_q && valid_q[entry] && !stale_q[entry] && key_q[entry] == s2_key_q;
+      s2_match[entry] = s2_compare_q && valid_q[entry] && !stale_q[entry] && entry_key[entry] == s2_key_q;
     end
   end
 
@@ -172,7 +174,7 @@ module stlb_pfq
   always_comb begin
     predict_duplicate = 1'b0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      predict_duplicate = predict_duplicate || (valid_q[entry] && key_q[entry] == predict_key);
+      predict_duplicate = predict_duplicate || (valid_q[entry] && entry_key[entry] == predict_key);
     end
   end
 
@@ -190,7 +192,7 @@ module stlb_pfq
   end
 
   assign send_slot = send_index[INDEX_WIDTH-1:0];
-  assign send_key  = key_q[send_slot];
+  assign send_key  = entry_key[send_slot];
 
   // Look up the entry of a walk result
   // A result waits one cycle while an unjoined entry is matched in S3, so that an attach is never missed.
@@ -199,6 +201,31 @@ module stlb_pfq
   assign result_join_index = join_index_q[result_slot];
   assign result_stall      = match[result_slot] && !joined_q[result_slot];
   assign result_stale      = stale_q[result_slot];
+
+  // Gate each key clock to the next free entry
+  // A key loads only when an enqueue takes the first free entry. That entry comes
+  // from the valid flags alone, so the gate enable settles early in the cycle.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : key_store
+    logic key_clk;
+    key_t key_q;
+
+    assign key_open[entry] = free_index == 6'(entry);
+
+    stlb_cg u_cg (
+      .clk         (clk),
+      .enable      (key_open[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      if (rst_n && enqueue && free_index == 6'(entry)) begin
+        key_q <= predict_key;
+      end
+    end
+
+    assign entry_key[entry] = key_q;
+  end
 
   // Update entries
   always_ff @(posedge clk) begin
@@ -210,7 +237,6 @@ module stlb_pfq
         stale_q[entry]  <= 1'b0;
         sent_q[entry]   <= 1'b0;
         joined_q[entry] <= 1'b0;
-        key_q[entry]    <= predict_key;
       end else if (valid_q[entry]) begin
         if (send_taken && send_index == 6'(entry)) begin
           sent_q[entry] <= 1'b1;
@@ -238,7 +264,7 @@ module stlb_pfq
                           vmid: result_translation.vmid, size: result_translation.size,
                           attr: result_translation.attr, perm: result_translation.perm,
                           ppn: fragment_ppn(result_translation.ppn, result_translation.size,
-                                            key_q[result_slot].vpn)};
+                                            entry_key[result_slot].vpn)};
   assign fill_load    = fill_state_q == FILL_EMPTY && result_consume && result_ok
                      && !joined_q[result_slot] && !stale_q[result_slot];
   assign fill_busy    = fill_state_q != FILL_EMPTY;
@@ -277,9 +303,9 @@ module stlb_pfq
 
   always_ff @(posedge clk) begin
     if (fill_state_q == FILL_EMPTY) begin
-      fill_vpn_q         <= key_q[result_slot].vpn;
+      fill_vpn_q         <= entry_key[result_slot].vpn;
       fill_translation_q <= fragment;
-      fill_word_q        <= buffer_entry(key_q[result_slot].vpn, fragment);
+      fill_word_q        <= buffer_entry(entry_key[result_slot].vpn, fragment);
     end
   end
 
@@ -292,7 +318,7 @@ module stlb_pfq
   // The lookup in S2 still sees this entry as sent, but in S3 the entry is gone and the fill
   // register is not yet compared, so without this term it would start a second walk.
   assign s2_result_match = s2_compare_q && fill_load
-                        && key_q[result_slot].vpn == s2_key_q.vpn
+                        && entry_key[result_slot].vpn == s2_key_q.vpn
                         && context_match(fragment, s2_key_q.asid, s2_key_q.vmid);
 
   always_ff @(posedge clk) begin
@@ -336,7 +362,7 @@ module stlb_pfq
     pending_walk = 1'b0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       pending_walk = pending_walk
-                  || (valid_q[entry] && !stale_q[entry] && key_q[entry] == key && !(cancel && match[entry]));
+                  || (valid_q[entry] && !stale_q[entry] && entry_key[entry] == key && !(cancel && match[entry]));
     end
   endfunction
 

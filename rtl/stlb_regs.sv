@@ -5,6 +5,7 @@ module stlb_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        access_valid,
   input  logic        access_write,
   input  logic [11:0] access_address,
@@ -66,7 +67,7 @@ module stlb_regs #(
   logic [4:0]  pf_share_q;
   logic [1:0]  pf_threshold_q;
   logic        flush_start_q;
-  logic [31:0] counter_q [COUNTERS];
+  logic [31:0] counter_value [COUNTERS];
   logic [1:0]  counter_increment [COUNTERS];
 
   // Decode the address
@@ -95,7 +96,7 @@ module stlb_regs #(
     if (counter_selected) begin
       for (int index = 0; index < COUNTERS; index++) begin
         if (counter_index == 4'(index)) begin
-          read_value = counter_q[index];
+          read_value = counter_value[index];
         end
       end
     end else begin
@@ -163,16 +164,46 @@ module stlb_regs #(
 
   // Count events
   // A clearing write restarts the count from the events of its own cycle, so no event is lost.
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < COUNTERS; index++) begin
+  // The upper 24 bits of each count have their own clock gate, which opens for a reset, for
+  // any APB write and while the low byte is 252 or more, so that an increment of up to 3 can carry.
+  for (genvar index = 0; index < COUNTERS; index++) begin : count
+    logic        high_clk;
+    logic        high_open;
+    logic [7:0]  count_low_q;
+    logic [8:0]  low_sum;
+    logic [23:0] count_high_q;
+
+    assign low_sum   = {1'b0, count_low_q} + 9'(counter_increment[index]);
+    assign high_open = !rst_n || (access_valid && access_write) || count_low_q[7:2] == 6'h3f;
+
+    stlb_cg u_cg (
+      .clk         (clk),
+      .enable      (high_open),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
-        counter_q[index] <= '0;
+        count_low_q <= '0;
       end else if (write_enable && counter_selected && counter_index == 4'(index)) begin
-        counter_q[index] <= 32'(counter_increment[index]);
+        count_low_q <= 8'(counter_increment[index]);
       end else begin
-        counter_q[index] <= counter_q[index] + 32'(counter_increment[index]);
+        count_low_q <= low_sum[7:0];
       end
     end
+
+    always_ff @(posedge high_clk) begin
+      if (!rst_n) begin
+        count_high_q <= '0;
+      end else if (write_enable && counter_selected && counter_index == 4'(index)) begin
+        count_high_q <= '0;
+      end else begin
+        count_high_q <= count_high_q + 24'(low_sum[8]);
+      end
+    end
+
+    assign counter_value[index] = {count_high_q, count_low_q};
   end
 
   assign pf_enable     = pf_enable_q;
