@@ -151,3 +151,16 @@ SIGNOFF_PARASITICS ?= $(dir $(SIGNOFF_REPORT))parasitics
 port-margins:
 	set -o pipefail; $(check_env) CHECK_DB=$(CHECK_DB) SPEF_SS=$(SIGNOFF_PARASITICS)/SS.spef SPEF_FF=$(SIGNOFF_PARASITICS)/FF.spef \
 	  $(LAYOUT) scripts/port_margins.tcl | grep --line-buffered '^port_margins:'
+
+# Power by class, register group, tree level and clock gate
+# Reads the power and activity of a sign-off run. Give POWER_VCD and POWER_SIM_LOG,
+# an RTL dump of the same workload and its log, for the share of cycles that load.
+POWER_RUN ?= $(patsubst %/,%,$(dir $(SIGNOFF_REPORT)))
+POWER_REGISTERS ?= $(STAGE_ROOT)/synth/registers.tsv
+POWER_VCD ?=
+POWER_SIM_LOG ?=
+.PHONY: power-groups
+power-groups:
+	python3 scripts/power_groups.py --instances $(POWER_RUN)/power/instances.tsv --activity $(POWER_RUN)/activity/activity.tcl \
+	  --netlist $(FINAL_DIR)/stlb.v --def $(FINAL_DIR)/stlb.def --registers $(POWER_REGISTERS) --report $(POWER_RUN)/report.json \
+	  $(if $(POWER_VCD),--vcd $(POWER_VCD) --sim-log $(POWER_SIM_LOG)) --out $(CHECK_DIR)/power_groups
