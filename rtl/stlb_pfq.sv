@@ -102,6 +102,12 @@ module stlb_pfq
   logic             s3_fill_match_q;
   translation_t     s3_fill_translation_q;
 
+  localparam int COUNT_GROUPS = (DEPTH + 2) / 3;
+
+  logic [3*COUNT_GROUPS-1:0] valid_bits;
+  logic [COUNT_GROUPS-1:0]   rank_sum;
+  logic [COUNT_GROUPS-1:0]   rank_carry;
+
   // Register the lookup key
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -196,7 +202,8 @@ module stlb_pfq
 
   // Look up the entry of a walk result
   // A result waits one cycle while an unjoined entry is matched in S3, so that an attach is never missed.
-  assign result_slot       = result_index[INDEX_WIDTH-1:0];
+  // A slot past the last entry reads entry 0, so that no read passes the end of the arrays.
+  assign result_slot       = 32'(result_index[INDEX_WIDTH-1:0]) < DEPTH ? result_index[INDEX_WIDTH-1:0] : '0;
   assign result_joined     = joined_q[result_slot];
   assign result_join_index = join_index_q[result_slot];
   assign result_stall      = match[result_slot] && !joined_q[result_slot];
@@ -337,10 +344,32 @@ module stlb_pfq
   assign s3_fill_translation = s3_fill_translation_q;
 
   // Count entries
+  // The first rank is written as full adders, so that the netlist keeps the same tree as the
+  // RTL and the equivalence proof need not match two different adder trees.
+  always_comb begin
+    valid_bits = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      valid_bits[entry] = valid_q[entry];
+    end
+  end
+
+  for (genvar group = 0; group < COUNT_GROUPS; group++) begin : count_rank
+    logic first;
+    logic second;
+    logic third;
+
+    assign first  = valid_bits[3*group];
+    assign second = valid_bits[3*group+1];
+    assign third  = valid_bits[3*group+2];
+
+    assign rank_sum[group]   = first ^ second ^ third;
+    assign rank_carry[group] = (first & second) | (third & (first ^ second));
+  end
+
   always_comb begin
     used = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      used = used + {5'd0, valid_q[entry]};
+    for (int group = 0; group < COUNT_GROUPS; group++) begin
+      used = used + {5'd0, rank_sum[group]} + {4'd0, rank_carry[group], 1'b0};
     end
   end
 
