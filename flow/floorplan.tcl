@@ -251,22 +251,22 @@ foreach inst $macros {
 tapcell -distance 25 -tapcell_master $::setup(tap_cell) -endcap_master $::setup(tap_cell) \
   -halo_width_x $halo -halo_width_y $halo
 
-# Place pins by edge
-set middle [expr {$die_width / 2.0}]
-set_io_pin_constraint -pin_names [get_ports {l1i_*}] \
-  -region top:[format %.3f [expr {$core_x0}]]-[format %.3f [expr {$middle - 4.0}]]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
-  -region top:[format %.3f [expr {$middle - 4.0}]]-[format %.3f [expr {$middle + 4.0}]]
-set_io_pin_constraint -pin_names [get_ports {l1d_*}] \
-  -region top:[format %.3f [expr {$middle + 4.0}]]-[format %.3f $core_x1]
-set table_top [expr {$base_y + [$table_master getHeight] / double($dbu) + $halo}]
-set_io_pin_constraint -pin_names [get_ports {ptw_*}] \
-  -region right:[format %.3f $table_top]-[format %.3f $core_y1]
-set_io_pin_constraint -pin_names [get_ports {apb_* pclk presetn}] \
-  -region bottom:[format %.3f $core_x0]-[format %.3f [expr {$middle - 4.0}]]
-set_io_pin_constraint -pin_names [get_ports {scan_*}] \
-  -region bottom:[format %.3f [expr {$middle + 4.0}]]-[format %.3f $core_x1]
-place_pins -hor_layers [lindex $::setup(pin_layers) 0] -ver_layers [lindex $::setup(pin_layers) 1]
+# Place pins where release 1.0 froze them
+# Release 1.0 placed the pins by edge (L1 ports north, clk and rst_n in the middle of
+# that edge, walker east above the table macro, APB and scan south) and handed them
+# over in its views, so every later netlist keeps them. The table comes from that
+# layout's DEF (scripts/freeze_pins.py).
+source [file dirname [info script]]/stlb_pins.tcl
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "floorplan: [llength $unplaced] ports have no frozen pin: [lrange $unplaced 0 9]"
+}
+puts "floorplan: [llength [$block getBTerms]] ports, signal pins at their frozen places"
 
 # Record the regions
 # Each region is a rectangle of rows, and its row utilization is reported after
