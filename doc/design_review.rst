@@ -142,3 +142,58 @@ column gives the result on the current RTL and layout.
      - In ``scan_mode`` the raw ``rst_n`` and ``presetn`` replace the synchronizer outputs.
      - Scan shift simulation through every chain (``scripts/scan_shift.sh``)
      - Pass. All nine chains shift correctly.
+
+Release 1.1
+===========
+
+The clock gates of the register groups and the reads of only the macros that can hit (``runs/r14-power-gates.rst``
+to ``runs/r16-power-reads.rst``) were reviewed in the same way before the layout was signed off. The review ran the
+12 testbench runs, a lockstep simulation of release 1.0 against 1.1 on random traffic (3.4 million cycles at queue
+depths 16, 18 and 40, no mismatch), mutants of each new enable, and timing of the new enables before layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 18 18
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - P1
+     - A gate enable that misses a term passes all 12 testbench runs. Without the S3 term, a parity error on a hit
+       in set 0x1A opens no group in its cycle, the clear of the bad way is lost, and ``PARITY_ERRORS`` reads 2 after
+       the next lookup. The answers stay right, because the block walks again.
+     - medium
+     - A directed bench whose cases show each such loss at the ports, and proofs of the changed modules against
+       release 1.0.
+     - ``tb/stlb_gating_tb.sv`` (six runs, in the sign-off's coverage and mutants), ``make release-equiv``
+     - Pass. The bench catches the seven mutants of the review.
+   * - P2
+     - The way read enables now carry the valid bits of the lookup's set, a 256-to-1 choice by the S1 index, into the
+       enable pins of all four way macros. Before layout that path had 44.7 ps at SS, and the estimate after routing
+       was 30 to 55 ps.
+     - medium
+     - None. After routing the way enables kept 116.4 ps (r16, flow extraction) and 122.8 ps (r17 seed 3, sign-off
+       extraction), above the block's WNS.
+     - Sign-off slack check of every release 1.1 layout
+     - Pass
+   * - P3
+     - The specification described one root gate and gates from synthesis, said that the S1 index goes to all six
+       macros and that no unit uses SRAM data outside the cycle after a read, and the pre-tree clock model named the
+       gate lead of 166 gates.
+     - low
+     - ``doc/plan.rst`` lists the register-group gates and their enables and states the masked read data. The gate
+       lead was measured again (76 ps median over 239 gates), and every gate enable keeps 238 ps before the tree.
+     - This document set
+     - Done
+   * - P4
+     - Under the review's random traffic the RTL assertion ``one_walk_per_page`` of ``u_pfq`` fires, 83 times in 3.0
+       million cycles, in release 1.0 and 1.1 alike: a replayed lookup allocates a demand walk in S3 in the cycle in
+       which a matching prefetch result of a global page loads into the fill register.
+     - low
+     - None yet. The assertion's functions read the fill register after the clock edge, so the firing may be the
+       assertion's own timing. The ports show no difference from 1.0 in that traffic.
+     - Not covered by a testbench run
+     - Open

@@ -268,5 +268,6 @@ What the block does not cover
   are typical only. Paths through the SRAMs are timed with a 10% derate each way, and every figure that uses them is
   an estimate.
 - The sign-off DRC on ASAP7 checks a sample of the layout's windows, not every window, as its own report states.
-- The hold figures are those of the block alone. Time hold again with the block in place, since a chip top read it
-  4 to 6 ps worse inside a block.
+- The hold figures are those of the block alone. Time hold again with the block in place. The sign-off command's
+  notes on closing for ASAP7 (section "asap7, at 20,000 cells and more") report hold 4 to 6 ps worse inside a chip
+  top than in the block alone. This project has not measured it.

@@ -805,6 +805,9 @@ Pins
 At the M4 and M5 pitch of 48 nm the walker pins take 13% of the tracks in their span, and the north and south pins
 less than 7% of theirs.
 
+The pins of release 1.0 are frozen with its views. ``flow/stlb_pins.tcl``, which ``scripts/freeze_pins.py`` wrote from
+the DEF of run r12, places every signal pin at its place of that release, and the floorplan stops if a port has none.
+
 Power grid
 ==========
 
@@ -976,9 +979,10 @@ its own extraction. The estimates are set so that a stage's WNS foretells the si
   buffers do not spend the setup slack of a path that they share. After the repairs of global route, the slack above
   80 ps goes back to power and area, so that every layout leaves global route near the same slack
   (``runs/r11-stage-margins.rst``). Hold repair aims at 25 ps after the clock tree and
-  at global route, and the ECO repairs any hold slack under 15 ps towards 20 ps. A chip top reads hold 4 to 6 ps
-  worse inside a block than the block alone, and 15 ps leaves room for that and for the difference between the
-  flow's extraction and the sign-off extraction.
+  at global route, and the ECO repairs any hold slack under 15 ps towards 20 ps. The sign-off command's notes on
+  closing for ASAP7 (section "asap7, at 20,000 cells and more") report hold 4 to 6 ps worse inside a chip top than in
+  the block alone, a figure that no run of this project measured. The 15 ps leaves room for that and for the
+  difference between the flow's extraction and the sign-off extraction.
 
 The margin of each stage is the mean of its error (stage WNS less sign-off WNS) over three layouts of other placer
 seeds, and ``make check-stage-margin`` requires every stage of the final layout to land within 25 ps of the sign-off
@@ -997,3 +1001,7 @@ the fitted wire values of r06 gives 6,851 um\ :sup:`2`, which the frozen core ho
 
 After the freeze an RTL change needs a reason from a report, a review or a failing test, given in its commit and in
 its run record.
+
+Release 1.1 changed the RTL for power (runs r14 to r16) and for the sign-off RTL check (run r18), and the design
+review's release 1.1 rows cover it. Its RTL is frozen again at the commit that run r19 signed off, with the outline,
+the macro places and the pins of release 1.0.
