@@ -189,11 +189,13 @@ depths 16, 18 and 40, no mismatch), mutants of each new enable, and timing of th
      - This document set
      - Done
    * - P4
-     - Under the review's random traffic the RTL assertion ``one_walk_per_page`` of ``u_pfq`` fires, 83 times in 3.0
-       million cycles, in release 1.0 and 1.1 alike: a replayed lookup allocates a demand walk in S3 in the cycle in
-       which a matching prefetch result of a global page loads into the fill register.
+     - Under the review's random traffic the RTL assertion ``one_walk_per_page`` of ``u_pfq`` fires, 84 times in 2.8
+       million cycles, in release 1.0 and 1.1 alike: a lookup allocates a demand walk in S3 in the cycle in which a
+       matching result of another context (34 of them global) loads into the fill register.
      - low
-     - None yet. The assertion's functions read the fill register after the clock edge, so the firing may be the
-       assertion's own timing. The ports show no difference from 1.0 in that traffic.
-     - Not covered by a testbench run
-     - Open
+     - The assertion read the fill register after the clock edge through the functions that it called. With every
+       value taken before the edge the property holds in all 84 cases, and each lookup got the answer of its own
+       walk. The two searches are now computed before the edge, and the netlist is unchanged.
+     - The review's lockstep traffic (0 firings), and the same traffic on three designs with a queue compare forced
+       off (13 to 1,076 firings)
+     - Pass

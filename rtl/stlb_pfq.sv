@@ -384,8 +384,18 @@ module stlb_pfq
 
   // Start no demand walk beside a prefetch walk or result of the same page and context
   // A waiting entry that this allocation cancels is allowed, and an attaching allocation sends no walk.
+  // Search the queue before the edge in an always_comb block. A function called in the property reads
+  // the registers after the edge, and would see a result that loads the fill register in this cycle.
+  logic miss_pending_walk;
+  logic miss_held_result;
+
+  always_comb begin
+    miss_pending_walk = pending_walk(miss_key);
+    miss_held_result  = held_result(miss_key);
+  end
+
   one_walk_per_page: assert property (@(posedge clk) disable iff (!rst_n)
-    miss_allocate && !s3_sent |-> !pending_walk(miss_key) && !held_result(miss_key));
+    miss_allocate && !s3_sent |-> !miss_pending_walk && !miss_held_result);
 
   function automatic logic pending_walk(key_t key);
     pending_walk = 1'b0;
