@@ -150,12 +150,13 @@ command = "make check-correlation CHECK_THREADS=1"
 says = "(limit 95.0%): FAIL"
 needs = ["build/stlb/final/stlb.odb", "build/stlb/final/stlb.spef"]
 
+# The stage-margin check is open on the layout (signoff/pending), so this fault
+# drifts the tree stage of the committed case, which passes with its own runs.
 [[fault]]
 name = "clock_tree_wns_drift"
-build = 'sed -i -E "s/setup_wns_ps -?[0-9.]+/setup_wns_ps 250.0/" build/stlb/cts/summary.rpt'
-command = "make check-stage-margin"
+build = 'sed -i -E "s/setup_wns_ps -?[0-9.]+/setup_wns_ps 250.0/" tests/cases/stage_margin/layout/cts/summary.rpt'
+command = "make check-stage-margin MARGINS=tests/cases/stage_margin/margins.csv MARGIN_RUNS=tests/cases/stage_margin/good_runs.csv STAGE_ROOT=tests/cases/stage_margin/layout SIGNOFF_REPORT=tests/cases/stage_margin/report.json"
 says = "(limit 25.0): FAIL"
-needs = ["build/stlb/final/stlb.def"]
 
 # The copy lacks the earlier stage databases, so make is kept from remaking the
 # plan check's inputs, which would rerun the layout.
