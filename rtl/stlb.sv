@@ -82,6 +82,7 @@ module stlb
   logic [3:0]   buffer_valid;
   logic [7:0]   s3_set;
   logic [3:0]   main_hit_way;
+  logic         s3_main_hit;
   logic [3:0]   main_parity_clear;
   logic [3:0]   buffer_parity_clear;
   logic         s3_miss;
@@ -349,6 +350,7 @@ module stlb
     .promotion_translation     (promotion_match_translation),
     .s3_set                    (s3_set),
     .main_hit_way              (main_hit_way),
+    .s3_main_hit               (s3_main_hit),
     .main_parity_clear         (main_parity_clear),
     .buffer_parity_clear       (buffer_parity_clear),
     .s3_miss                   (s3_miss),
@@ -401,6 +403,7 @@ module stlb
     .s2_written_way           (main_written),
     .s2_duplicate             (main_duplicate),
     .s3_set                   (s3_set),
+    .s3_main_hit              (s3_main_hit),
     .s3_hit_way               (main_hit_way),
     .s3_parity_clear          (main_parity_clear),
     .promotion_request        (promotion_request),

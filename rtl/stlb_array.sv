@@ -29,6 +29,7 @@ module stlb_array
 
   // S3 hit, parity and promotion
   input  logic [7:0]         s3_set,
+  input  logic               s3_main_hit,
   input  logic [3:0]         s3_hit_way,
   input  logic [3:0]         s3_parity_clear,
   input  logic               promotion_request,
@@ -221,8 +222,9 @@ module stlb_array
 
   // Open the set groups that can change
   // Sets are clocked in groups of eight. A group opens for a write into it, for the
-  // duplicate clear of the read in S2 and for the hit, parity clear and LRU touch of
-  // the set in S3, so each enable comes from registers and the S1 slot alone.
+  // duplicate clear of the read in S2 and for a main-array hit in S3, whose LRU touch or
+  // parity clear changes its set, so each enable comes from registers and the S1 slot alone.
+  // Every set term is qualified by its stage flag, since the S2 and S3 sets hold no reset.
   always_comb begin
     group_open = '0;
     if (!rst_n || flush_now) begin
@@ -234,7 +236,9 @@ module stlb_array
     if (s2_read_q) begin
       group_open[s2_set_q[7:3]] = 1'b1;
     end
-    group_open[s3_set[7:3]] = 1'b1;
+    if (s3_main_hit) begin
+      group_open[s3_set[7:3]] = 1'b1;
+    end
   end
 
   for (genvar group = 0; group < 32; group++) begin : set_group

@@ -48,6 +48,7 @@ module stlb_lookup
   // S3 results
   output logic [7:0]   s3_set,
   output logic [3:0]   main_hit_way,
+  output logic         s3_main_hit,
   output logic [3:0]   main_parity_clear,
   output logic [3:0]   buffer_parity_clear,
   output logic         s3_miss,
@@ -365,6 +366,7 @@ module stlb_lookup
   // Update replacement and drop bad entries
   assign s3_set              = s3_request_q.vpn[7:0];
   assign main_hit_way        = s3_lookup_q && good_main ? s3_main_way_q : 4'd0;
+  assign s3_main_hit         = s3_lookup_q && s3_main_hit_q;
   assign main_parity_clear   = s3_lookup_q && s3_main_hit_q && !parity_ok ? s3_main_way_q : 4'd0;
   assign buffer_parity_clear = s3_lookup_q && s3_buffer_hit_q && !parity_ok ? s3_buffer_way_q : 4'd0;
 
