@@ -168,7 +168,7 @@ depths 16, 18 and 40, no mismatch), mutants of each new enable, and timing of th
      - medium
      - A directed bench whose cases show each such loss at the ports, and proofs of the changed modules against
        release 1.0.
-     - ``tb/stlb_gating_tb.sv`` (six runs, in the sign-off's coverage and mutants), ``make release-equiv``
+     - ``tb/stlb_gating_tb.sv`` (eight runs, in the sign-off's coverage and mutants), ``make release-equiv``
      - Pass. The bench catches the seven mutants of the review.
    * - P2
      - The way read enables now carry the valid bits of the lookup's set, a 256-to-1 choice by the S1 index, into the

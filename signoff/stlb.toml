@@ -101,11 +101,12 @@ built = "$layout/handoff/stlb.lef"
 committed = "views/stlb_*.lib"
 built = "$layout/handoff/stlb_*.lib"
 
-# directed cases for the clock gates and macro reads of release 1.1
+# directed cases for the clock gates, macro reads, valid bits and replacement of release 1.1
 [[extra_bench]]
 top = "stlb_gating_tb"
 files = ["tb/stlb_model_pkg.sv", "tb/stlb_gating_tb.sv"]
-plusargs = ["+test=parity", "+test=promote", "+test=context", "+test=lru", "+test=buffer", "+test=counter"]
+plusargs = ["+test=parity", "+test=promote", "+test=context", "+test=lru", "+test=buffer", "+test=counter",
+            "+test=valid", "+test=replace"]
 timescale = "1ns/1ps"
 
 # standard-cell power at the workload, 15% below release 1.0

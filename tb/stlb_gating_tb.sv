@@ -589,6 +589,60 @@ module stlb_gating_tb;
     expect_register("LOOKUPS after the clear", REG_LOOKUPS, 32'(accepted));
   endtask
 
+  // Main-array sets take their index from vpn[7:0]
+  function automatic logic [36:0] set_page(int set, int number);
+    return {29'(number), 8'(set)};
+  endfunction
+
+  task automatic check_set_lookup(string what, int set, int number, logic [1:0] status);
+    logic [36:0] page = set_page(set, number);
+    lookup_response_t response;
+    lookup(0, page, ASID_A, READ, response);
+    if (response.status !== status || response.ppn !== page_ppn(page, ASID_A, 0))
+      fail($sformatf("set %0d, %s: %s with PPN %h, expected %s with PPN %h", set, what, status_name(response.status),
+                     response.ppn, status_name(status), page_ppn(page, ASID_A, 0)));
+  endtask
+
+  task automatic test_valid();
+    apb_write(REG_CTRL, 32'h0);
+
+    // Install one page in every set
+    for (int set = 0; set < 256; set++)
+      check_set_lookup("install", set, 1, STATUS_FILLED);
+    $display("[%0t] one page installed in each of 256 sets", $realtime);
+
+    // Check that each set hits its own page
+    // A set that reads the valid bits of another set misses here, or answers from a way it never wrote.
+    for (int set = 0; set < 256; set++) begin
+      check_set_lookup("hit", set, 1, STATUS_HIT);
+      if (set % 64 == 63)
+        $display("[%0t] sets %0d to %0d hit", $realtime, set - 63, set);
+    end
+    expect_walks("after the hits", 256);
+    expect_register("HITS_MAIN", REG_HITS_MAIN, 256);
+  endtask
+
+  task automatic test_replace();
+    apb_write(REG_CTRL, 32'h0);
+    for (int set = 0; set < 256; set++) begin
+      // Fill ways 0 to 3, which leaves way 0 next to go
+      for (int number = 1; number <= 4; number++)
+        check_set_lookup($sformatf("install %0d", number), set, number, STATUS_FILLED);
+
+      // Hit way 0, which moves the victim to way 2
+      check_set_lookup("hit in way 0", set, 1, STATUS_HIT);
+
+      // Install a fifth page, then check that it replaced way 2 and kept way 0
+      check_set_lookup("install after the hit", set, 5, STATUS_FILLED);
+      check_set_lookup("way 0 after the install", set, 1, STATUS_HIT);
+      check_set_lookup("way 2 after the install", set, 3, STATUS_FILLED);
+      if (set % 64 == 63)
+        $display("[%0t] sets %0d to %0d replaced way 2 after a hit in way 0", $realtime, set - 63, set);
+    end
+    expect_walks("after the replacements", 6 * 256);
+    expect_register("HITS_MAIN", REG_HITS_MAIN, 2 * 256);
+  endtask
+
   // run the selected case
 
   initial begin
@@ -616,6 +670,8 @@ module stlb_gating_tb;
       "lru": test_lru();
       "buffer": test_buffer();
       "counter": test_counter();
+      "valid": test_valid();
+      "replace": test_replace();
       default: fail({"unknown test ", test_name});
     endcase
     wait_quiet();
