@@ -5,16 +5,17 @@ stlb,bench_idle_start_ns,490
 stlb,bench_lookup_rate_pct,100
 stlb,bench_workload_end_ns,8137.5
 stlb,bench_workload_start_ns,4388.37
-stlb,cell_area_um2,7743
+stlb,cell_area_um2,8026.77
 stlb,core_area_um2,25227.3
 stlb,die_area_um2,28122.7
-stlb,excepted_endpoints,11522
+stlb,excepted_endpoints,11612
 stlb,exceptions,11
-stlb,hold_slack_ns,0.019156
+stlb,hold_slack_ns,0.016949
 stlb,max_delays_ns,11.25
 stlb,period_ns,1.25
-stlb,power_mw,34.2938
-stlb,setup_slack_ns,0.095729
-stlb,synth_cells,44481
-stlb,timed_endpoints,37371
-stlb,wire_length_um,521289
+stlb,power_mw,30.0061
+stlb,setup_slack_ns,0.10793
+stlb,stdcell_power_mw,7.24923
+stlb,synth_cells,45042
+stlb,timed_endpoints,37517
+stlb,wire_length_um,541388
