@@ -986,7 +986,8 @@ its own extraction. The estimates are set so that a stage's WNS foretells the si
 
 The margin of each stage is the mean of its error (stage WNS less sign-off WNS) over three layouts of other placer
 seeds, and ``make check-stage-margin`` requires every stage of the final layout to land within 25 ps of the sign-off
-WNS after its margin. The tables below are generated from the final run.
+WNS after its margin. The tables below are generated from the final run. On release 1.1 the placement stage
+misses that limit by 0.5 ps (``runs/r22-stage-margins.rst``), and the item stands in ``signoff/pending``.
 
 .. include:: flow_tables.rst
 
@@ -1002,6 +1003,6 @@ the fitted wire values of r06 gives 6,851 um\ :sup:`2`, which the frozen core ho
 After the freeze an RTL change needs a reason from a report, a review or a failing test, given in its commit and in
 its run record.
 
-Release 1.1 changed the RTL for power (runs r14 to r16) and for the sign-off RTL check (run r18), and the design
-review's release 1.1 rows cover it. Its RTL is frozen again at the commit that run r19 signed off, with the outline,
-the macro places and the pins of release 1.0.
+Release 1.1 changed the RTL for power (runs r14 to r16), for the sign-off RTL check (run r18) and for the gate
+enables in a four-state netlist run (run r21), and the design review's release 1.1 rows cover it. Its RTL is frozen
+again at commit ``7df0c6b``, which run r23 signed off, with the outline, the macro places and the pins of release 1.0.

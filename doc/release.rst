@@ -1,12 +1,107 @@
-=========================
-Fogbow-STLB release 1.0
-=========================
+===========================
+Fogbow-STLB release notes
+===========================
+
+Release 1.1
+===========
+
+Release 1.1 is the ``stlb`` block of release 1.0 with standard-cell power at the workload cut from 11.52 mW to
+7.25 mW, 37% lower, against a goal of 9.79 mW. Its RTL and flow are those of commit ``7df0c6b``, the layout and
+figures of run r23 come from commit ``e3eb721``, and run r24 rebuilt it from a clean checkout of that commit. The
+outline, the macro places and the pins are those of release 1.0.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Change
+     - Runs and documents
+   * - Clock gates in the RTL for the register groups that load rarely: main-array valid and LRU bits in 32 groups of
+       eight sets, prefetch-queue keys, miss-queue keys and translations, and the upper 24 bits of each counter
+     - r14, r15, r21; ``doc/plan.rst`` (Clock gating), ``doc/design_review.rst`` (P1 to P4)
+   * - Way and bank macros are read for a lookup only where the set holds a valid way in them, so macro power is
+       0.021 mW below release 1.0
+     - r15, r16
+   * - Pins placed from a table of release 1.0's places (``flow/stlb_pins.tcl``)
+     - r18
+   * - The sign-off RTL check proves all 8,589 registers, after the prefetch-queue result slot was guarded and the
+       queue count's first rank written as full adders
+     - r18
+   * - A directed bench for the gates and macro reads (``tb/stlb_gating_tb.sv``), a planted fault for each own check,
+       the power breakdown (``make power-groups``) and the standard-cell power goal
+     - r21, r23
+   * - Stage margins from three draws of the final design
+     - r22
+
+Power
+-----
+
+The sign-off power check of r23 (TT, ``test=workload,seed=1``), against r12, by ``scripts/power_compare.py``:
+
+.. include:: ../runs/r23-power.rst
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What was run
+   * - r23
+     - ``make signoff SIGNOFF_ARGS=--record`` at commit ``6aa5040``, with the layout of ``7df0c6b``: SIGNOFF PASS, 30
+       checks passed, ``runs/signoff.csv`` written. Of the own checks, scan shift, four-state reset, SLVT share, idle
+       power, correlation, floorplan plan, outline and views passed, and the stage margin failed at placement
+       (below).
+   * - r24
+     - ``make signoff SIGNOFF_ARGS=--release`` and ``make handoff`` from a clean checkout of commit ``e3eb721``
+       (``runs/r24-release.rst``)
+   * - r14 to r22
+     - The power attempts, the stage-margin draws and the fixes that the records give
+   * - DRC windows
+     - Further draws of the sign-off DRC on the release 1.0 layout and on the release 1.1 layout
+       (``runs/r25-drc-windows.rst``)
+
+What is open
+------------
+
+* The stage-margin figure. With margins from three other draws of the final design (r22), the placement stage of
+  the final layout lies 25.5 ps from its sign-off WNS, against the limit of 25 ps. The other stages lie within 8.1 ps.
+  The row stands in ``signoff/pending``, and ``make signoff`` ends with that own check failing.
+* DRC coverage. Each sign-off DRC run checks 59 of the die's 294 windows and favours windows with many logic cells.
+  Full coverage would take some 49 runs a layout, and ``runs/r25-drc-windows.rst`` lists the windows left unchecked.
+* A proof of the changed units against release 1.0 is not part of this release. The locked testbench, the
+  directed bench and a lockstep simulation of the design review cover the change.
+
+Known limitations
+-----------------
+
+* The SRAM timing and power views are typical only, so macro timing, macro power and the IR drop under the macros
+  are estimates.
+* The sign-off command's notes on closing for ASAP7 report hold 4 to 6 ps worse inside a chip top than in the block
+  alone, a figure that no run of this project measured. The block keeps 16.9 ps at FF.
+* The gate enables of the register groups are supersets of their loads. A narrower enable still passes the locked
+  testbench, which is why ``tb/stlb_gating_tb.sv`` checks each such loss at the ports. At a release the sign-off
+  counts mutants by the locked testbench alone (93.3% and 95%), and two of its survivors (9 and 108) are caught only
+  by the directed bench.
+* The equivalence check that CI runs on the placed netlist takes the payload registers that no reset sets as chosen
+  after reset and unknown RTL bits as free, which says less than a strict proof.
+* The timing models cannot hold the delay bound of ``rst_n`` and ``presetn``, which the chip constraints must state
+  again.
+* Mutant 19 of the sign-off's draw is proved equal on its module alone, and mutant 99 is caught only in scan mode.
+
+Release 1.0
+===========
 
 Release 1.0 is the routed ``stlb`` block of the frozen RTL (commit ``ea4ce9a``) at the default prefetch queue depth of
 18, built by the flow of commit ``767b23b`` and signed off by run r12.
 
 Delivered
-=========
+---------
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +129,7 @@ Delivered
      - ``runs/``
 
 What was run
-============
+------------
 
 .. list-table::
    :header-rows: 1
@@ -62,24 +157,26 @@ The sign-off command reported ``frozen``, ``antenna``, ``levels``, ``faults`` an
 each with its own reason, which ``runs/r12-signoff.rst`` quotes.
 
 What was not run
-================
+----------------
 
 - No gate-level test of the scan capture and no fault coverage. The sign-off command reports ``faults`` as not
   applicable (see r12), and the own scan check shifts patterns through the chains only.
-- No timing of the block inside a chip top. A top read hold 4 to 6 ps worse inside a block than alone on this kit,
-  and the block keeps 19.2 ps at FF.
+- No timing of the block inside a chip top. The sign-off command's notes on closing for ASAP7 report hold 4 to 6 ps
+  worse inside a chip top than in the block alone, a figure that no run of this project measured. The block keeps
+  19.2 ps at FF.
 - No SRAM layout, because the kit has none, so the SRAM cells are empty in the GDS and the decks do not see them.
 
 Known limitations
-=================
+-----------------
 
 - The SRAM timing and power views are typical only. Paths through the SRAMs are timed with a 10% derate each way, and
   macro power and the IR drop under the macros are estimates.
 - The sign-off DRC on ASAP7 checks a sample of the layout's windows, 59 of the die's 294 windows in r12, and other windows are not checked.
 - The flow's own extraction reads about 8% more wire capacitance than the sign-off extraction, so the flow's route
   and ECO figures lie about 9 ps below sign-off. The stage margins carry that difference.
-- The stage margins rest on three draws of the flow (r09). The clock-tree stage has the widest spread, 23.3 ps against
-  the 25 ps limit.
+- The stage margins rest on three draws of the flow, seeds 2 to 4 of r11 (``scripts/stage_margins.csv`` of commit
+  ``767b23b``). The clock-tree stage had the widest spread, 19.0 ps against the 25 ps limit, and the final layout lay
+  18.8 ps off there, as the flow tables of r12 gave them.
 - The equivalence check that CI runs on the placed netlist takes the payload registers that no reset sets as chosen
   after reset and unknown RTL bits as free, which says less than a strict proof. The sign-off command's own checks
   of the final netlist are not relaxed.

@@ -5,7 +5,8 @@ r22: stage margins of the final design
 The RTL of commit ``7df0c6b`` changed the netlist again, so the stage margins were derived from three new draws of
 it (``make layout PLACE_SEED=N BUILD=build/r21/seedN`` for seeds 2 to 4, each timed by ``signoff run
 signoff/stlb.toml -D layout=build/r21/seedN --only slack``) with the flow of r18. The default draw (seed 1) is the
-layout in ``build/stlb``, timed the same way into ``build/signoff/final_slack``. Errors of stage WNS less sign-off
+layout in ``build/stlb``, timed the same way into ``build/signoff/final_slack``. The table names the three draws by their
+folders, ``r21-seed2`` to ``r21-seed4``. Errors of stage WNS less sign-off
 WNS, in ps:
 
 ===== ========== ========== ============ ========== ========= ========= =========

@@ -29,6 +29,28 @@ r11   767b23b slack, 4     +86.7 to     0         +16.1 to 0         n/a   7,716
 r12   1a9f5b8 sign-off     +95.7 ps     0         +19.2 ps 0         0     7,743      SIGNOFF PASS
 r13   57c66ca release      +95.7 ps     0         +19.2 ps 0         0     7,743      SIGNOFF PASS,
                                                                                       release bars
+r14   n/a     power        +81.9 ps     0         +19.2 ps 0         0     7,957      7.77 mW, macro
+                           (flow)                                                     +0.011 mW
+r15   n/a     power        +96.9 ps     0         +22.1 ps 0         0     8,160      7.45 mW, macro
+                           (flow)                                                     +0.0004 mW
+r16   3867863 power        +97.2 ps     0         +21.3 ps 0         0     8,053      7.23 mW, macro
+                           (flow)                                                     -0.034 mW
+r17   3867863 slack, 4     +92.8 to     0         +16.9 to 0         n/a   7,962 to   spread 17 ps,
+              draws        +107.5 ps              +19.4 ps                 8,093      margins set
+r18   769e90b slack, 4     +84.5 to     0         +14.3 to 0         n/a   7,926 to   spread 35 ps,
+              draws        +121.3 ps              +17.5 ps                 8,068      pins frozen
+r19   n/a     slack, 4     +86.8 to     0         +10.9 to 0         n/a   7,926 to   spread 44 ps
+              draws        +121.4 ps              +17.9 ps                 8,038
+r20   n/a     layout, 4    +71.1 to     0         +15.5 to 0         0     7,926 to   3 draws
+              draws        +108.0 ps              +21.8 ps                 8,068      unchanged
+              (flow)
+r21   f97d6e8 sign-off     +89.7 ps     0         +17.0 ps 0         0     7,926      SIGNOFF FAIL,
+                                                                                      faults; X
+r22   7df0c6b slack, 4     +97.2 to     0         +13.7 to 0         n/a   7,929 to   spread 8 ps,
+              draws        +107.9 ps              +17.6 ps                 8,074      25.5 ps off
+r23   6aa5040 sign-off     +107.9 ps    0         +16.9 ps 0         0     8,027      SIGNOFF PASS,
+                                                                                      7.25 mW
+r24   e3eb721 release      @@R24@@
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
@@ -36,8 +58,13 @@ flow with placer seeds 1 to 4 (and 5 in r05), each timed by the sign-off command
 is that of the stage errors. r06, r07 and r10 ran on uncommitted states of the flow, whose changes their records
 give. Records: ``r01-trial-depth.rst``, ``r02-first-layout.rst``, ``r03-port-buffers.rst``, ``r04-signoff-pass.rst``,
 ``r05-stage-draws.rst``, ``r06-estimates.rst``, ``r07-repair-target.rst``, ``r08-stage-margins.rst``,
-``r09-stage-margins.rst``, ``r10-port-buffers.rst``, ``r11-stage-margins.rst``, ``r12-signoff.rst``, ``r13-release.rst``. ``layout.png``
-is the routed block of r12 (``make runs/layout.png``), and ``floorplan.png`` its placement with the macros, halos
+``r09-stage-margins.rst``, ``r10-port-buffers.rst``, ``r11-stage-margins.rst``, ``r12-signoff.rst``, ``r13-release.rst``,
+``r14-power-gates.rst``, ``r15-power-counters.rst``, ``r16-power-reads.rst``, ``r17-stage-margins.rst``,
+``r18-pins-and-points.rst``, ``r19-route-repair.rst``, ``r20-skew-bound.rst``, ``r21-record-x.rst``,
+``r22-stage-margins.rst``, ``r23-signoff.rst``, ``r24-release.rst``, and the DRC draws in ``r25-drc-windows.rst``. Runs r14 to r16 were timed by the
+flow alone and measured by the sign-off power check, whose standard-cell power and macro change against r12 the
+last column gives. r14, r15, r19 and r20 ran on uncommitted states, whose changes their records give. ``layout.png``
+is the routed block of r23 (``make runs/layout.png``), and ``floorplan.png`` the placement of r12 with the macros, halos
 and regions (``make runs/floorplan.png``).
 
 The r03 layout used the eight-row via stacks of the power grid before they were committed in ``c48c7ec``.
