@@ -30,7 +30,9 @@ EOF
 )
 lib_tcl=""
 lib_yaml=""
+lib_flags=()
 for lib in $libs; do
+  lib_flags+=(--lib "$(realpath "$lib")")
   lib_tcl+="read_liberty $(realpath "$lib")"$'\n'
   lib_yaml+="${lib_yaml:+, }'$(realpath "$lib")'"
 done
@@ -91,20 +93,22 @@ while read -r name module patch_file verdict <&3; do
   # Copy the module twice and mutate one copy
   for copy in original mutant; do
     mkdir -p "$folder/$copy/rtl" "$folder/$copy/in"
-    cp rtl/stlb_pkg.sv "rtl/$module.sv" "$folder/$copy/rtl/"
+    cp rtl/stlb_pkg.sv rtl/stlb_cg.sv "rtl/$module.sv" "$folder/$copy/rtl/"
   done
   patch -p1 -d "$folder/mutant" --quiet < "$case_dir/$patch_file"
 
   # Write both references
   # A read past the end of a queue of 18 entries is left open by the language.
   # Both copies fix such reads as synthesis does, so that neither holds an x.
+  # The clock gates are library cells, so the libraries are read first.
   for copy in original mutant; do
     cat > "$folder/$copy/elaborate.tcl" <<EOF
-read_rtl -top $module -undefined fixed -parameter PF_QUEUE_DEPTH=$depth rtl/stlb_pkg.sv rtl/$module.sv
+$lib_tcl
+read_rtl -top $module -undefined fixed -parameter PF_QUEUE_DEPTH=$depth rtl/stlb_pkg.sv rtl/stlb_cg.sv rtl/$module.sv
 write_elaborated_rtl -no_params elaborated.sv
 EOF
     (cd "$folder/$copy" && gatesyn elaborate.tcl > elaborate.log 2>&1)
-    (cd "$folder/$copy" && gatesyn ref --top "$module" --findings in/findings.txt -o in/ref.v elaborated.sv \
+    (cd "$folder/$copy" && gatesyn ref --top "$module" "${lib_flags[@]}" --findings in/findings.txt -o in/ref.v elaborated.sv \
       > ref.log 2>&1)
     if grep -q "^x " "$folder/$copy/in/findings.txt"; then
       echo "mutant_equiv: $name: the $copy reference holds x: FAIL"
@@ -119,7 +123,7 @@ $lib_tcl
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-read_rtl -top $module -undefined fixed -parameter PF_QUEUE_DEPTH=$depth rtl/stlb_pkg.sv rtl/$module.sv
+read_rtl -top $module -undefined fixed -parameter PF_QUEUE_DEPTH=$depth rtl/stlb_pkg.sv rtl/stlb_cg.sv rtl/$module.sv
 synthesize -stages stages
 write_netlist in/net.v
 write_hints hints
