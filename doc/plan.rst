@@ -617,7 +617,11 @@ that lasts one cycle, which the reset synchronizer never gives in functional use
 lookup that waits for a held walk keeps the root clock gate open during the pulse, because in scan mode a reset of
 one cycle reaches no gated flip-flop while the gate is closed.
 
-You run the proof with ``make mutant-equiv``, which CI runs too, and it works in ``build/mutant_equiv``.
+You run the proof with ``make mutant-equiv``, which works in ``build/mutant_equiv``. On the RTL of release 1.1, with
+the prefetch-queue keys behind their own clock gates, the checker finds no relation between the registers and ends
+without an answer for mutant 19, so that case fails and CI no longer runs the proofs. The other case still proves the
+changed copy different.
+
 For each case in ``tests/mutants/cases.txt`` the script copies the module and its package twice, applies the mutant's
 patch to one copy, synthesizes the mutant, proves the mutant's netlist equal to the mutant's RTL, and then compares
 that netlist with the original RTL from reset under any inputs. A module that is equal under any inputs leaves the

@@ -74,6 +74,7 @@ What is open
   The row stands in ``signoff/pending``, and ``make signoff`` ends with that own check failing.
 * DRC coverage. Each sign-off DRC run checks 59 of the die's 294 windows and favours windows with many logic cells.
   Full coverage would take some 49 runs a layout, and ``runs/r25-drc-windows.rst`` lists the windows left unchecked.
+* The proof of mutant 19 (``make mutant-equiv``) ends without an answer on the release 1.1 RTL.
 * A proof of the changed units against release 1.0 is not part of this release. The locked testbench, the
   directed bench and a lockstep simulation of the design review cover the change.
 
@@ -92,7 +93,9 @@ Known limitations
   after reset and unknown RTL bits as free, which says less than a strict proof.
 * The timing models cannot hold the delay bound of ``rst_n`` and ``presetn``, which the chip constraints must state
   again.
-* Mutant 19 of the sign-off's draw is proved equal on its module alone, and mutant 99 is caught only in scan mode.
+* Mutant 19 of the sign-off's draw survives the testbench, and its proof of equality (``make mutant-equiv``), which
+  held on release 1.0, ends without an answer on the release 1.1 RTL. It is a listed miss, and CI no longer runs the
+  proofs. Mutant 99 is caught only in scan mode.
 
 Release 1.0
 ===========
