@@ -63,8 +63,8 @@ What was run
    * - r14 to r22
      - The power attempts, the stage-margin draws and the fixes that the records give
    * - DRC windows
-     - Further draws of the sign-off DRC on the release 1.0 layout and on the release 1.1 layout
-       (``runs/r25-drc-windows.rst``)
+     - Further draws of the sign-off DRC (``runs/r25-drc-windows.rst``): 163 of 294 windows on the release 1.1
+       layout and 189 on the release 1.0 layout, with no marker of a judged rule
 
 What is open
 ------------

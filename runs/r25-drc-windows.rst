@@ -1,6 +1,6 @@
-===============================
-DRC windows of the final layout
-===============================
+=======================================
+r25: DRC windows of the release layouts
+=======================================
 
 On ASAP7 the sign-off ``drc`` check runs the flow's KLayout deck on a sample of the die rather than on all of it. The
 die of 209.574 x 134.190 um is split into 21 columns of 9.980 um and 14 rows of 9.585 um, and each run checks 59 of
@@ -13,6 +13,8 @@ grid of the DEF's DIEAREA, names the layout by the checksum of the DEF that the 
 (``layout/final.def``), and reads the run's ``report.json`` and ``violations.txt``::
 
     $PYTHON_EXE scripts/drc_windows.py build/signoff/drc_seed{1,10,6,11,7,12,3,5,16,15,9,13,8} --greedy
+
+The folders of these runs were removed after the counts below, to free disk space for the release run.
 
 Windows are counted for each layout on its own. The final layout was rebuilt in ``build/stlb`` at 23:38 during this
 work, so the runs fall on two layouts:
@@ -141,10 +143,39 @@ Of these, 79 lie more than half over a macro, which has no layout in the GDS, so
 above it could be checked there. Thirteen hold no logic cell. The other 13 hold between 14 and 231 logic cells and
 lie mostly at the die edge. The 134 windows left on layout ``2fc3f5f1`` are printed by the same command.
 
+Release 1.1 layout
+==================
+
+The layout of release 1.1 (DEF ``722ecd199c``) was drawn with seeds 1 to 16 from runs stopped once their clips were
+written, and the four seeds that added most windows to the default draw of r23 were run in full, two at a time with
+``-j 3`` (``build/signoff/drc11_seedN``)::
+
+    $PYTHON_EXE scripts/drc_windows.py build/signoff/stlb build/signoff/drc11_seed{10,1,6,9}
+
+============================ ========== ======= ==== ======== ========== =============
+Folder (``build/signoff/``)  Layout     Seed    New  Together Violations Stock markers
+============================ ========== ======= ==== ======== ========== =============
+``stlb`` (r23)               722ecd199c default 59   59       0          24,448
+``drc11_seed10``             722ecd199c 10      44   103      0          25,414
+``drc11_seed1``              722ecd199c 1       29   132      0          23,186
+``drc11_seed6``              722ecd199c 6       18   150      0          24,840
+``drc11_seed9``              722ecd199c 9       13   163      0          24,718
+============================ ========== ======= ==== ======== ========== =============
+
+The five runs checked 163 of the 294 windows, and none found a marker of a judged rule. The 131 windows left
+unchecked, by column and row, are::
+
+    0,0-10 0,13 1,1-8 2,3 2,5 4,0 4,2-3 4,5-10 4,13 5,2-3 5,5-10 6,2-10 7,2-3 7,5-10 7,13 9,0 9,3 9,7 9,9
+    10,2-10 11,0 11,2-9 12,0 12,2-11 13,2-11 14,0 14,2 14,4-11 15,8 16,13 17,13 18,0-1 18,4 19,1-6 19,13
+    20,2-6 20,8 20,13
+
+Most of them lie over the macros (columns 1 to 14, rows 2 to 10, and columns 19 and 20, rows 1 to 6) or at the die
+edge, where the draw rarely falls.
+
 Not run
 =======
 
-The last five seeds were meant for the release 1.0 layout and were not run on it, because that layout had left
+The die was not covered on either layout. The last five seeds were meant for the release 1.0 layout and were not run on it, because that layout had left
 ``build/stlb``. The draws of layout ``2fc3f5f1`` were not taken, so its seeds were not chosen for it, and its default
 draw is checked only by a full sign-off run of that layout. The runs used ``-j 4`` rather than 6, to keep within the
 cores left to other work. Markers of the stock rules were counted and not judged.
