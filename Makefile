@@ -183,3 +183,15 @@ runs/layout.png: $(BUILD)/final/stlb.def flow/image.tcl
 .PHONY: mutant-equiv
 mutant-equiv: $(SETUP)
 	SETUP_DIR=$(SETUP_DIR) $(MUTANT_EQUIV)
+
+# Proofs of the changed modules against release 1.0
+# Each bad case narrows one clock-gate enable, which the checker must find.
+.PHONY: release-equiv release-equiv-bad
+release-equiv: $(SETUP)
+	SETUP_DIR=$(SETUP_DIR) $(RELEASE_EQUIV)
+
+release-equiv-bad: $(SETUP)
+	SETUP_DIR=$(SETUP_DIR) RELEASE_EQUIV_DIR=build/release_equiv_bad/array RELEASE_EQUIV_EXPECT=different \
+	  RELEASE_EQUIV_PATCH=tests/equiv/array_group_no_s2.patch $(RELEASE_EQUIV) stlb_array_gates
+	SETUP_DIR=$(SETUP_DIR) RELEASE_EQUIV_DIR=build/release_equiv_bad/regs RELEASE_EQUIV_EXPECT=different \
+	  RELEASE_EQUIV_PATCH=tests/equiv/regs_high_gate_no_write.patch $(RELEASE_EQUIV) stlb_regs
