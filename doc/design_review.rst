@@ -166,10 +166,12 @@ depths 16, 18 and 40, no mismatch), mutants of each new enable, and timing of th
        in set 0x1A opens no group in its cycle, the clear of the bad way is lost, and ``PARITY_ERRORS`` reads 2 after
        the next lookup. The answers stay right, because the block walks again.
      - medium
-     - A directed bench whose cases show each such loss at the ports.
-     - ``tb/stlb_gating_tb.sv`` (eight runs, in the sign-off's coverage and mutants)
-     - Pass. The bench catches the seven mutants of the review. A proof of the changed units against release 1.0
-       is not part of release 1.1.
+     - A directed bench whose cases show each such loss at the ports, and proofs of the changed units against
+       release 1.0.
+     - ``tb/stlb_gating_tb.sv`` (eight runs, in the sign-off's coverage and mutants), ``make release-equiv``
+     - Pass for the bench, which catches the seven mutants of the review. The proofs hold for the prefetch queue,
+       the miss queue, the counters and the array's gates with its macros as boxes. The array with its macros and
+       the prefetch buffer end without an answer, and ``make release-equiv`` fails on them.
    * - P2
      - The way read enables now carry the valid bits of the lookup's set, a 256-to-1 choice by the S1 index, into the
        enable pins of all four way macros. Before layout that path had 44.7 ps at SS, and the estimate after routing

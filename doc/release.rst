@@ -75,8 +75,11 @@ What is open
 * DRC coverage. Each sign-off DRC run checks 59 of the die's 294 windows and favours windows with many logic cells.
   Full coverage would take some 49 runs a layout, and ``runs/r25-drc-windows.rst`` lists the windows left unchecked.
 * The proof of mutant 19 (``make mutant-equiv``) ends without an answer on the release 1.1 RTL.
-* A proof of the changed units against release 1.0 is not part of this release. The locked testbench, the
-  directed bench and a lockstep simulation of the design review cover the change.
+* ``make release-equiv`` proves the prefetch queue, the miss queue, the counters and the main array's gates (its
+  macros as boxes) equal to release 1.0 from reset, and finds a narrowed gate enable different. The main array with
+  its macros modelled and the prefetch buffer end without an answer, because a fill writes back read data that is
+  equal in both releases only in the cycle after a read, so the check fails and runs outside CI. The locked
+  testbench, the directed bench and a lockstep simulation of the design review cover those two.
 
 Known limitations
 -----------------
