@@ -50,7 +50,8 @@ r22   7df0c6b slack, 4     +97.2 to     0         +13.7 to 0         n/a   7,929
               draws        +107.9 ps              +17.6 ps                 8,074      25.5 ps off
 r23   6aa5040 sign-off     +107.9 ps    0         +16.9 ps 0         0     8,027      SIGNOFF PASS,
                                                                                       7.25 mW
-r24   e3eb721 release      @@R24@@
+r24   e3eb721 release      +107.9 ps    0         +16.9 ps 0         0     8,027      SIGNOFF PASS,
+                                                                                      release bars
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
