@@ -52,8 +52,16 @@ set_dont_use $::setup(dont_use)
 # Repair at each stage aims here, and hold repair keeps that much setup slack, so
 # that hold buffers never spend the setup slack of a shared path. The target lies
 # above the slack that layouts reach unrepaired, so every layout is repaired to it
-# and the stage figures foretell sign-off (runs/r07-repair-target.rst).
-set ::setup_target 80
+# and the stage figures foretell sign-off (runs/r07-repair-target.rst). Release 1.1
+# reached 38 to 99 ps unrepaired at global route and 100 to 121 ps after the tree,
+# above the 80 ps of release 1.0, so the target is 125 ps (runs/r27).
+set ::setup_target 125
+
+# Aim placement repair above the slack that placements reach unrepaired
+# Placements of release 1.1 reach 127 to 149 ps unrepaired, so placement repair
+# aims at 160 ps, and every placement is repaired to one figure, as the later
+# stages are to theirs (runs/r26, runs/r27).
+set ::placement_target 160
 
 if {[info exists ::env(INPUT_DB)] && $::env(INPUT_DB) ne ""} {
   set_routing_layers -signal [join $::setup(signal_layers) -] -clock [join $::setup(clock_layers) -]

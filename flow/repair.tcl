@@ -31,7 +31,7 @@ puts "repair: [llength $port_buffers] port buffers kept"
 # Repair
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $::setup_target
+repair_timing -setup -setup_margin $::placement_target
 
 # Legalize
 detailed_placement
@@ -41,7 +41,7 @@ detailed_placement
 # legalization moves those up to 30 um, which cost one layout 150 ps. A second
 # round mends the paths that they lengthened.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::setup_target
+repair_timing -setup -setup_margin $::placement_target
 detailed_placement
 check_placement -verbose
 
