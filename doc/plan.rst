@@ -979,10 +979,13 @@ its own extraction. The estimates are set so that a stage's WNS foretells the si
 - Clock tree. Before the tree is built, each clock has a 40 ps edge and 35 ps more setup uncertainty, which is what
   the built tree cost the worst register paths against ideal clocks. Clock gates are clocked 60 ps early, because a
   gate sits ahead of the registers that it drives by the tree below it.
-- Repair. Setup repair at every stage aims at 80 ps, and hold repair keeps that much setup slack, so that hold
+- Repair. Setup repair after placement aims at 125 ps, and hold repair keeps that much setup slack, so that hold
   buffers do not spend the setup slack of a path that they share. After the repairs of global route, the slack above
-  80 ps goes back to power and area, so that every layout leaves global route near the same slack
-  (``runs/r11-stage-margins.rst``). Hold repair aims at 25 ps after the clock tree and
+  125 ps goes back to power and area, so that every layout leaves global route near the same slack
+  (``runs/r11-stage-margins.rst``). Placement repair aims at 160 ps. Each target lies above the slack that layouts
+  of the release 1.1 RTL reach at that stage unrepaired, so every layout is repaired to it
+  (``runs/r26-placement-target.rst``, ``runs/r27-repair-targets.rst``). Release 1.0 used 80 ps at every stage.
+  Hold repair aims at 25 ps after the clock tree and
   at global route, and the ECO repairs any hold slack under 15 ps towards 20 ps. The sign-off command's notes on
   closing for ASAP7 (section "asap7, at 20,000 cells and more") report hold 4 to 6 ps worse inside a chip top than in
   the block alone, a figure that no run of this project measured. The 15 ps leaves room for that and for the
@@ -990,8 +993,9 @@ its own extraction. The estimates are set so that a stage's WNS foretells the si
 
 The margin of each stage is the mean of its error (stage WNS less sign-off WNS) over three layouts of other placer
 seeds, and ``make check-stage-margin`` requires every stage of the final layout to land within 25 ps of the sign-off
-WNS after its margin. The tables below are generated from the final run. On release 1.1 the placement stage
-misses that limit by 0.5 ps (``runs/r22-stage-margins.rst``), and the item stands in ``signoff/pending``.
+WNS after its margin. The tables below are generated from the final run. With the targets of release 1.0 the
+placement stage of release 1.1 missed that limit by 0.5 ps (``runs/r22-stage-margins.rst``); with the targets above,
+the margins come from seeds 2 to 4 of r27 and every stage lands within the limit.
 
 .. include:: flow_tables.rst
 

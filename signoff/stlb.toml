@@ -151,8 +151,9 @@ command = "make check-correlation CHECK_THREADS=1"
 says = "(limit 95.0%): FAIL"
 needs = ["build/stlb/final/stlb.odb", "build/stlb/final/stlb.spef"]
 
-# The stage-margin check is open on the layout (signoff/pending), so this fault
-# drifts the tree stage of the committed case, which passes with its own runs.
+# The stage-margin check reads the report of a whole sign-off run, which the run
+# that plants this fault is still writing, so the fault drifts the tree stage of
+# the committed case, which passes with its own runs.
 [[fault]]
 name = "clock_tree_wns_drift"
 build = 'sed -i -E "s/setup_wns_ps -?[0-9.]+/setup_wns_ps 250.0/" tests/cases/stage_margin/layout/cts/summary.rpt'
