@@ -5,17 +5,17 @@ stlb,bench_idle_start_ns,490
 stlb,bench_lookup_rate_pct,100
 stlb,bench_workload_end_ns,8137.5
 stlb,bench_workload_start_ns,4388.37
-stlb,cell_area_um2,8026.77
+stlb,cell_area_um2,7995.54
 stlb,core_area_um2,25227.3
 stlb,die_area_um2,28122.7
 stlb,excepted_endpoints,11612
 stlb,exceptions,11
-stlb,hold_slack_ns,0.016949
+stlb,hold_slack_ns,0.016457
 stlb,max_delays_ns,11.25
 stlb,period_ns,1.25
-stlb,power_mw,30.0061
-stlb,setup_slack_ns,0.10793
-stlb,stdcell_power_mw,7.24923
+stlb,power_mw,30.0099
+stlb,setup_slack_ns,0.153484
+stlb,stdcell_power_mw,7.2526
 stlb,synth_cells,45042
 stlb,timed_endpoints,37517
-stlb,wire_length_um,541388
+stlb,wire_length_um,540945
