@@ -184,6 +184,13 @@ runs/layout.png: $(BUILD)/final/stlb.def flow/image.tcl
 mutant-equiv: $(SETUP)
 	SETUP_DIR=$(SETUP_DIR) $(MUTANT_EQUIV)
 
+# Open proofs of the same mutants
+# The equivalence checker ends without an answer on mutant 19 of the gated queue,
+# so a miter proof with SymbiYosys stands in for it.
+.PHONY: mutant-proof
+mutant-proof:
+	bash tests/mutants/prove_open.sh
+
 # Proofs of the changed modules against release 1.0
 # Each bad case narrows one clock-gate enable, which the checker must find.
 .PHONY: release-equiv release-equiv-bad

@@ -590,8 +590,9 @@ catches each of them. The fourth changes nothing at the ports, which the equival
    * - 19
      - ``stlb_pfq``
      - ``!stale_q[entry]`` stuck at 1 for entry 17 where the next prefetch walk is chosen (line 185)
-     - Proved equal to the original. A prefetch-queue entry is valid and stale only after its walk has left, because a
-       flush frees every entry whose walk has not, so the term never decides.
+     - Proved equal to the original (``tests/mutants/prove_open.sh`` on release 1.1). A prefetch-queue entry is valid
+       and stale only after its walk has left, because a flush frees every entry whose walk has not, so the term never
+       decides.
    * - 91
      - ``stlb_missq``
      - The reset condition of ``stale_q[7] <= 1'b0`` inverted (line 351), so entry 7 stays stale for one cycle after
@@ -619,8 +620,10 @@ one cycle reaches no gated flip-flop while the gate is closed.
 
 You run the proof with ``make mutant-equiv``, which works in ``build/mutant_equiv``. On the RTL of release 1.1, with
 the prefetch-queue keys behind their own clock gates, the checker finds no relation between the registers and ends
-without an answer for mutant 19, so that case fails and CI no longer runs the proofs. The other case still proves the
-changed copy different.
+without an answer for mutant 19, so that case fails and CI no longer runs the proofs. Reading the clock gates as
+enables (``clock_gates: as_enables``, a key that leaves the gating unchecked) did not change that, and neither did
+pairing the registers by name, because the reference names its register cells by number. The script is therefore
+unchanged. The other case still proves the changed copy different.
 
 For each case in ``tests/mutants/cases.txt`` the script copies the module and its package twice, applies the mutant's
 patch to one copy, synthesizes the mutant, proves the mutant's netlist equal to the mutant's RTL, and then compares
@@ -628,7 +631,21 @@ that netlist with the original RTL from reset under any inputs. A module that is
 block unchanged. Reads past the end of the 18-entry queue, which the language leaves open, are fixed the same way in
 both copies, and registers without a reset power up alike in both. The case ``resend`` lets entry 0 send its walk
 again, and the script passes only if the checker proves it different, so the script is seen to fail on a mutant that
-changes the outputs. Both cases take about 20 seconds.
+changes the outputs. On release 1.0 both cases took about 20 seconds.
+
+Because the checker fails at this step, ``tests/mutants/prove_open.sh`` proves the same cases with SymbiYosys in
+``build/mutant_proof``. You run it from the top of the repository. It builds a miter (``tests/mutants/pfq_miter.sv``)
+of the original and the patched module with shared inputs, holds ``rst_n`` low for two clock edges and lets every
+register without a reset power up alike in both copies. The library clock gate is replaced by a latch and an AND gate
+written for the proof (``tests/mutants/icg_model.sv``), and the clock is modelled edge by edge, so the gated key
+registers load only on the edges that the gate passes. The prove task asserts that the outputs of both copies are
+equal after the reset. It also asserts that their registers are equal and that every valid stale entry of the original
+has sent its walk, which makes the claim inductive, and k-induction of depth 3 proves all three assertions. Without
+the last assertion the induction fails from a state in which entry 17 is valid and stale but unsent, which no run from
+reset reaches. A case that the prove task leaves open goes to a bounded search of 12 half cycles that asserts the
+outputs alone, and ``resend`` must end there with a trace from reset, so the script is seen to fail on a real change.
+The RTL's own assertions are not read into the miter. You run it with ``make mutant-proof``, which took 7 minutes
+while a sign-off run shared the machine, and CI does not run it.
 
 Floorplan
 =========
