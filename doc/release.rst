@@ -6,9 +6,9 @@ Release 1.1
 ===========
 
 Release 1.1 is the ``stlb`` block of release 1.0 with standard-cell power at the workload cut from 11.52 mW to
-7.25 mW, 37% lower, against a goal of 9.79 mW. Its RTL and flow are those of commit ``7df0c6b``, the layout and
-figures of run r23 come from commit ``e3eb721``, and run r24 rebuilt it from a clean checkout of that commit. The
-outline, the macro places and the pins are those of release 1.0.
+7.25 mW, 37% lower, against a goal of 9.79 mW. Its RTL is that of commit ``7df0c6b`` and its flow that of commit
+``9f22d97``. The layout and figures of run r28 come from commit ``83f6de5``, and run r29 rebuilt it from a clean
+checkout of commit ``d1870de``. The outline, the macro places and the pins are those of release 1.0.
 
 What changed
 ------------
@@ -33,15 +33,19 @@ What changed
    * - A directed bench for the gates and macro reads (``tb/stlb_gating_tb.sv``), a planted fault for each own check,
        the power breakdown (``make power-groups``) and the standard-cell power goal
      - r21, r23
-   * - Stage margins from three draws of the final design
-     - r22
+   * - Setup repair aims at 160 ps at placement and at 125 ps after it, in place of 80 ps at every stage, because the
+       release 1.1 draws reached more than 80 ps unrepaired and their stage figures then followed whichever path each
+       draw left worst
+     - r22, r26, r27; ``doc/plan.rst`` (Stage estimates and margins)
+   * - Stage margins from three draws of the final flow, seeds 2 to 4 of r27
+     - r27, r28
 
 Power
 -----
 
-The sign-off power check of r23 (TT, ``test=workload,seed=1``), against r12, by ``scripts/power_compare.py``:
+The sign-off power check of r28 (TT, ``test=workload,seed=1``), against r12, by ``scripts/power_compare.py``:
 
-.. include:: ../runs/r23-power.rst
+.. include:: ../runs/r28-power.rst
 
 What was run
 ------------
@@ -52,29 +56,31 @@ What was run
 
    * - Run
      - What was run
-   * - r23
-     - ``make signoff SIGNOFF_ARGS=--record`` at commit ``6aa5040``, with the layout of ``7df0c6b``: SIGNOFF PASS, 30
-       checks passed, ``runs/signoff.csv`` written. Of the own checks, scan shift, four-state reset, SLVT share, idle
-       power, correlation, floorplan plan, outline and views passed, and the stage margin failed at placement
-       (below).
-   * - r24
-     - ``make signoff SIGNOFF_ARGS=--release`` and ``make handoff`` from a clean checkout of commit ``e3eb721``
-       (``runs/r24-release.rst``)
-   * - r14 to r22
+   * - r28
+     - ``make signoff SIGNOFF_ARGS=--record`` at commit ``83f6de5``, with the flow of ``9f22d97``: SIGNOFF PASS, 30
+       checks passed, ``runs/signoff.csv`` written, and every own check passed (scan shift, four-state reset, SLVT
+       share, idle power, correlation, stage margins, floorplan plan, outline and views)
+   * - r29
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit ``d1870de``
+       (``runs/r29-release.rst``)
+   * - r23, r24
+     - The sign-off and release runs of the layout with the repair targets of release 1.0, whose stage-margin
+       check failed at placement by 0.5 ps
+   * - r14 to r22, r26, r27
      - The power attempts, the stage-margin draws and the fixes that the records give
    * - DRC windows
-     - Further draws of the sign-off DRC (``runs/r25-drc-windows.rst``): 163 of 294 windows on the release 1.1
-       layout and 189 on the release 1.0 layout, with no marker of a judged rule
+     - Further draws of the sign-off DRC on earlier layouts (``runs/r25-drc-windows.rst``): 163 of 294 windows on the
+       r23 layout and 189 on the release 1.0 layout, with no marker of a judged rule
 
 What is open
 ------------
 
-* The stage-margin figure. With margins from three other draws of the final design (r22), the placement stage of
-  the final layout lies 25.5 ps from its sign-off WNS, against the limit of 25 ps. The other stages lie within 8.1 ps.
-  The row stands in ``signoff/pending``, and ``make signoff`` ends with that own check failing.
 * DRC coverage. Each sign-off DRC run checks 59 of the die's 294 windows and favours windows with many logic cells.
   Full coverage would take some 49 runs a layout, and ``runs/r25-drc-windows.rst`` lists the windows left unchecked.
-* The proof of mutant 19 (``make mutant-equiv``) ends without an answer on the release 1.1 RTL.
+* The equivalence checker ends without an answer on mutant 19 of the release 1.1 RTL (``make mutant-equiv``), so
+  that target fails and CI does not run it. A miter proof with SymbiYosys stands in (``make mutant-proof``,
+  ``tests/mutants/prove_open.sh``). It proves mutant 19 equal to the original from reset by k-induction and finds the
+  resend mutant different, and it runs outside CI.
 * ``make release-equiv`` proves the prefetch queue, the miss queue, the counters and the main array's gates (its
   macros as boxes) equal to release 1.0 from reset, and finds a narrowed gate enable different. The main array with
   its macros modelled and the prefetch buffer end without an answer, because a fill writes back read data that is
@@ -87,7 +93,7 @@ Known limitations
 * The SRAM timing and power views are typical only, so macro timing, macro power and the IR drop under the macros
   are estimates.
 * The sign-off command's notes on closing for ASAP7 report hold 4 to 6 ps worse inside a chip top than in the block
-  alone, a figure that no run of this project measured. The block keeps 16.9 ps at FF.
+  alone, a figure that no run of this project measured. The block keeps 16.5 ps at FF.
 * The gate enables of the register groups are supersets of their loads. A narrower enable still passes the locked
   testbench, which is why ``tb/stlb_gating_tb.sv`` checks each such loss at the ports. At a release the sign-off
   counts mutants by the locked testbench alone (93.3% and 95%), and two of its survivors (9 and 108) are caught only
@@ -96,9 +102,9 @@ Known limitations
   after reset and unknown RTL bits as free, which says less than a strict proof.
 * The timing models cannot hold the delay bound of ``rst_n`` and ``presetn``, which the chip constraints must state
   again.
-* Mutant 19 of the sign-off's draw survives the testbench, and its proof of equality (``make mutant-equiv``), which
-  held on release 1.0, ends without an answer on the release 1.1 RTL. It is a listed miss, and CI no longer runs the
-  proofs. Mutant 99 is caught only in scan mode.
+* Mutant 19 of the sign-off's draw survives the testbench. On release 1.1 it is proved equal to the original by the
+  miter proof above, on the prefetch queue alone, with a clock-gate model written for the proof and with the
+  registers that no reset sets powering up alike in both copies. Mutant 99 is caught only in scan mode.
 
 Release 1.0
 ===========

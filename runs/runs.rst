@@ -52,6 +52,14 @@ r23   6aa5040 sign-off     +107.9 ps    0         +16.9 ps 0         0     8,027
                                                                                       7.25 mW
 r24   e3eb721 release      +107.9 ps    0         +16.9 ps 0         0     8,027      SIGNOFF PASS,
                                                                                       release bars
+r26   n/a     slack, 4     +88.8 to     0         +14.4 to 0         n/a   7,981 to   28.0 ps off,
+              draws        +115.7 ps              +20.7 ps                 8,212      spread 31 ps
+r27   9f22d97 slack, 4     +135.6 to    0         +16.0 to 0         n/a   7,980 to   spread 10 ps,
+              draws        +153.5 ps              +17.5 ps                 8,225      20.0 ps off
+r28   83f6de5 sign-off     +153.5 ps    0         +16.5 ps 0         0     7,996      SIGNOFF PASS,
+                                                                                      every own check
+r29   d1870de release      +153.5 ps    0         +16.5 ps 0         0     7,996      SIGNOFF PASS,
+                                                                                      release bars
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
@@ -62,10 +70,12 @@ give. Records: ``r01-trial-depth.rst``, ``r02-first-layout.rst``, ``r03-port-buf
 ``r09-stage-margins.rst``, ``r10-port-buffers.rst``, ``r11-stage-margins.rst``, ``r12-signoff.rst``, ``r13-release.rst``,
 ``r14-power-gates.rst``, ``r15-power-counters.rst``, ``r16-power-reads.rst``, ``r17-stage-margins.rst``,
 ``r18-pins-and-points.rst``, ``r19-route-repair.rst``, ``r20-skew-bound.rst``, ``r21-record-x.rst``,
-``r22-stage-margins.rst``, ``r23-signoff.rst``, ``r24-release.rst``, and the DRC draws in ``r25-drc-windows.rst``. Runs r14 to r16 were timed by the
-flow alone and measured by the sign-off power check, whose standard-cell power and macro change against r12 the
-last column gives. r14, r15, r19 and r20 ran on uncommitted states, whose changes their records give. ``layout.png``
-is the routed block of r23 (``make runs/layout.png``), and ``floorplan.png`` the placement of r12 with the macros, halos
+``r22-stage-margins.rst``, ``r23-signoff.rst``, ``r24-release.rst``, the DRC draws in ``r25-drc-windows.rst``,
+``r26-placement-target.rst``, ``r27-repair-targets.rst``, ``r28-signoff.rst`` and ``r29-release.rst``. Runs r14 to
+r16 were timed by the flow alone and measured by the sign-off power check, whose standard-cell power and macro change against r12 the
+last column gives. r14, r15, r19, r20 and r26 ran on uncommitted states, whose changes their records give, and r27 on the state that
+``9f22d97`` committed with new comments. ``layout.png``
+is the routed block of r28 (``make runs/layout.png``), and ``floorplan.png`` the placement of r12 with the macros, halos
 and regions (``make runs/floorplan.png``).
 
 The r03 layout used the eight-row via stacks of the power grid before they were committed in ``c48c7ec``.
