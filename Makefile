@@ -202,3 +202,10 @@ release-equiv-bad: $(SETUP)
 	  RELEASE_EQUIV_PATCH=tests/equiv/array_group_no_s2.patch $(RELEASE_EQUIV) stlb_array_gates
 	SETUP_DIR=$(SETUP_DIR) RELEASE_EQUIV_DIR=build/release_equiv_bad/regs RELEASE_EQUIV_EXPECT=different \
 	  RELEASE_EQUIV_PATCH=tests/equiv/regs_high_gate_no_write.patch $(RELEASE_EQUIV) stlb_regs
+
+# Open proof of the prefetch buffer against release 1.0
+# The equivalence checker ends without an answer there, so a miter proof with
+# SymbiYosys stands in for it, with a wrong copy that it must find different.
+.PHONY: release-proof
+release-proof:
+	bash tests/equiv/prove_open.sh
