@@ -84,8 +84,13 @@ What is open
 * ``make release-equiv`` proves the prefetch queue, the miss queue, the counters and the main array's gates (its
   macros as boxes) equal to release 1.0 from reset, and finds a narrowed gate enable different. The main array with
   its macros modelled and the prefetch buffer end without an answer, because a fill writes back read data that is
-  equal in both releases only in the cycle after a read, so the check fails and runs outside CI. The locked
-  testbench, the directed bench and a lockstep simulation of the design review cover those two.
+  equal in both releases only in the cycle after a read, so the check fails and runs outside CI. For the prefetch
+  buffer a miter proof with SymbiYosys stands in (``make release-proof``, ``tests/equiv/prove_open.sh``, 283 s).
+  It proves the masked outputs of both releases equal from reset by k-induction and finds a narrowed bank read
+  different. Its two banks are one shared array for both releases, a restatement of the macro model whose match
+  with the model was checked by reading, and the proof also asserts that both releases write each bank alike. The
+  main array with its macros has no decided proof. The locked testbench, the directed bench and a lockstep
+  simulation of the design review cover it.
 
 Known limitations
 -----------------
