@@ -171,8 +171,8 @@ depths 16, 18 and 40, no mismatch), mutants of each new enable, and timing of th
      - ``tb/stlb_gating_tb.sv`` (eight runs, in the sign-off's coverage and mutants), ``make release-equiv``
      - Pass for the bench, which catches the seven mutants of the review. The proofs hold for the prefetch queue,
        the miss queue, the counters and the array's gates with its macros as boxes. The array with its macros and
-       the prefetch buffer end without an answer, and ``make release-equiv`` fails on them. The prefetch buffer is
-       proved by the open miter of ``make release-proof`` instead. The array with its macros stays unproved.
+       the prefetch buffer end without an answer, and ``make release-equiv`` fails on them. Both are proved by the
+       open miters of ``make release-proof`` instead.
    * - P2
      - The way read enables now carry the valid bits of the lookup's set, a 256-to-1 choice by the S1 index, into the
        enable pins of all four way macros. Before layout that path had 44.7 ps at SS, and the estimate after routing

@@ -76,7 +76,7 @@ What is open
 ------------
 
 * DRC coverage. Each sign-off DRC run checks 59 of the die's 294 windows and favours windows with many logic cells.
-  Full coverage would take some 49 runs a layout, and ``runs/r25-drc-windows.rst`` lists the windows left unchecked.
+  On the release 1.1 layout 28 windows stay unchecked after 44 runs (``runs/r30-drc-windows.rst``).
 * The equivalence checker ends without an answer on mutant 19 of the release 1.1 RTL (``make mutant-equiv``), so
   that target fails and CI does not run it. A miter proof with SymbiYosys stands in (``make mutant-proof``,
   ``tests/mutants/prove_open.sh``). It proves mutant 19 equal to the original from reset by k-induction and finds the
@@ -84,13 +84,15 @@ What is open
 * ``make release-equiv`` proves the prefetch queue, the miss queue, the counters and the main array's gates (its
   macros as boxes) equal to release 1.0 from reset, and finds a narrowed gate enable different. The main array with
   its macros modelled and the prefetch buffer end without an answer, because a fill writes back read data that is
-  equal in both releases only in the cycle after a read, so the check fails and runs outside CI. For the prefetch
-  buffer a miter proof with SymbiYosys stands in (``make release-proof``, ``tests/equiv/prove_open.sh``, 283 s).
-  It proves the masked outputs of both releases equal from reset by k-induction and finds a narrowed bank read
-  different. Its two banks are one shared array for both releases, a restatement of the macro model whose match
-  with the model was checked by reading, and the proof also asserts that both releases write each bank alike. The
-  main array with its macros has no decided proof. The locked testbench, the directed bench and a lockstep
-  simulation of the design review cover it.
+  equal in both releases only in the cycle after a read, so the check fails and runs outside CI. For those two a
+  miter proof with SymbiYosys stands in (``make release-proof``, ``tests/equiv/prove_open.sh``, 1,033 s). It proves
+  the masked outputs of both releases equal from reset by k-induction, and finds a narrowed bank read and a narrowed
+  set-group gate enable different. Each macro is one shared array for both releases, a restatement of the macro
+  model whose match with the model was checked by reading, the proof asserts that both releases write each macro
+  alike, the clock gate is a model written for the proof, and registers without a reset power up alike. It runs
+  outside CI.
+* DRC windows of the release 1.1 layout (``runs/r30-drc-windows.rst``): the r28 run and 43 further seeds checked
+  266 of the die's 294 windows with no marker of a judged rule. The 28 windows left lie mostly over the macros.
 
 Known limitations
 -----------------
