@@ -495,8 +495,8 @@ Register map
    * - 0x004
      - CTRL
      - RW
-     - 0x00000001
-     - Prefetch enable, parity injection, flush
+     - 0x00000003
+     - Prefetch enable, promotion enable, parity injection, flush
    * - 0x008
      - STATUS
      - RO
@@ -544,6 +544,13 @@ Fields
      - PF_EN
      - 1 lets the predictor queue prefetches. Clearing it stops new prefetches, and those already queued are still
        walked and filled.
+   * - CTRL
+     - [1]
+     - PROMOTE_EN
+     - 1 promotes a lookup that hits the prefetch buffer into the main array. With 0 such a lookup is answered from
+       the buffer exactly as with 1, and it trains the predictor and counts in ``HITS_BUFFER`` as before, but no
+       promotion is queued, and the buffer entry stays valid until a fill replaces it. The bit is read in the
+       lookup's S3 cycle. Added in release 1.2, where release 1.1 reads 0.
    * - CTRL
      - [4]
      - PARITY_INJECT
@@ -652,7 +659,8 @@ Flush
 -----
 
 Write 1 to ``CTRL.FLUSH`` to drop all translations that the block holds, for example after the page tables have been
-changed. The write also sets PF_EN and PARITY_INJECT from its data, so write them with their current values. The APB
+changed. The write also sets PF_EN, PROMOTE_EN and PARITY_INJECT from its data, so write them with their current
+values. The APB
 write completes without waiting for the flush. While ``STATUS.FLUSH_BUSY`` reads 1, no lookup is issued and lookups
 wait in the port buffers. Every lookup that waits for a walk is answered RETRY, and the results of walks still out
 are accepted and dropped. After ``FLUSH_BUSY`` reads 0, no response carries a translation read before the flush. A
@@ -704,7 +712,7 @@ Same page
    * - A lookup misses while the page's prefetch result is held or being filled, or up to two cycles after the fill
      - Answered in line from the held translation. Later lookups hit the buffer.
    * - Several lookups hit one buffer entry in close succession
-     - Each is answered HIT. One promotion is written, and the others are dropped.
+     - Each is answered HIT. With ``PROMOTE_EN`` at 1 one promotion is written, and the others are dropped.
    * - A lookup to a page whose promotion is pending
      - Answered HIT from the buffer, the main array or the pending promotion, whichever holds it when the lookup
        compares. No second promotion is written.
@@ -837,6 +845,22 @@ Register writes against traffic
      - The first main-array write after the register write takes the bad parity.
    * - A CTRL write meets the main-array write that clears ``PARITY_INJECT``
      - The CTRL write wins, and the bit holds the written value.
+   * - ``PROMOTE_EN`` is cleared while a promotion is pending
+     - The pending promotion is still written. It counts in ``PROMOTIONS`` and invalidates its buffer entry. Lookups
+       whose S3 cycle comes after the register write are not promoted.
+   * - ``PROMOTE_EN`` is cleared or set while a lookup to a page held in the buffer is in the pipeline
+     - The lookup is answered from the buffer either way. It is promoted when the bit reads 1 in its S3 cycle. For a
+       lookup accepted before the APB write completes, either outcome is allowed, and ``PROMOTIONS``, ``INSTALLS`` and
+       the buffer entry agree with the one taken. A lookup accepted after the write completes sees the new value.
+   * - ``PROMOTE_EN`` is set again while pages stay in the buffer
+     - The next lookup that hits such a page is promoted. Earlier hits made while the bit was 0 are not promoted
+       later.
+   * - ``PROMOTE_EN`` is 0 and lookups hit one buffer entry many times
+     - Each is answered HIT from the buffer and counts in ``HITS_BUFFER``. ``PROMOTIONS`` and ``INSTALLS`` do not
+       move, and the entry stays valid.
+   * - A flush write clears ``PROMOTE_EN``
+     - The flush drops pending promotions as given under `Flush against traffic`_, and the bit reads 0 from the write
+       on. Lookups after the flush miss, and the buffer hits that follow later fills are not promoted.
    * - ``WALK_SLOTS`` or ``PF_SHARE`` is lowered with walks out
      - Given under `Walker share`_.
 
@@ -872,10 +896,10 @@ Reset of one domain
    * - Core reset alone, of any length, also shorter than one ``pclk`` period
      - The ports fall as given under `Ports`_. Lookups and walks outstanding are forgotten without responses, because
        the L1 TLBs and the walker share the reset. Queues, valid bits, predictor state, registers and counters return
-       to their reset values. APB accesses end as given above.
+       to their reset values, so ``PROMOTE_EN`` reads 1 again. APB accesses end as given above.
    * - A lookup is presented in the first cycle after ``rst_n`` rises
      - It is accepted when ``req_ready`` rises and is answered normally. It misses, because the arrays are empty.
    * - APB reset alone
-     - Registers and counters keep their values, and lookups and walks go on undisturbed.
+     - Registers and counters keep their values, ``PROMOTE_EN`` among them, and lookups and walks go on undisturbed.
    * - Both resets together
      - The outcome of each reset alone, each in its domain.

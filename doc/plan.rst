@@ -8,8 +8,8 @@ Design
 Fogbow-STLB is the second-level TLB of one server core. It answers lookups from the L1 instruction and data TLBs out of
 a 1,024-entry four-way main array and sends misses to the page walker. A distance predictor walks pages ahead of demand,
 and their translations land in a separate 256-entry prefetch buffer, so that a wrong guess never evicts a demand entry.
-A lookup that hits the buffer is answered from it, and the entry is promoted into the main array. There is one block in
-each core and 96 on a die.
+A lookup that hits the buffer is answered from it, and the entry is promoted into the main array while
+``CTRL.PROMOTE_EN`` is set, as it is after reset. There is one block in each core and 96 on a die.
 
 The block is one flat level, ``stlb``, on ASAP7. It holds about 50,000 placed instances and seven SRAM macros. The core
 clock ``clk`` runs at 800 MHz at the SS corner (0.63 V, 100 C). Counters and controls sit behind an APB port on its own
@@ -259,7 +259,11 @@ Hits, promotions and installs
 A main hit is a valid way whose tag and context match. It is answered in line, and the set's tree pseudo-LRU (three
 bits a set) is updated. A buffer hit, which counts only when the main array missed, is also answered in line and asks
 for a promotion through a two-entry promotion queue. A promotion is dropped as a duplicate when a pending promotion
-holds the same page and its translation matches the lookup's context, or when the queue is full. A promotion writes the
+holds the same page and its translation matches the lookup's context, or when the queue is full. While
+``CTRL.PROMOTE_EN`` is 0 the request is not made, and the hit otherwise goes on as before: it is answered, it trains
+the predictor and it counts for the duplicate check of the next lookup. The buffer entry then stays valid until a fill
+replaces it, a parity error drops it or a flush clears it. The bit is read in the lookup's S3 cycle, so a promotion
+already in the queue is still written when the bit is cleared. A promotion writes the
 way that the LRU picks, an invalid way first, sets the prefetched bit and clears the buffer entry's valid bit in the
 same cycle.
 
@@ -337,7 +341,8 @@ with the entries' valid bits in flip-flops.
 Two kinds of event reach it, each with its port, page and context:
 
 * a lookup that allocates a new miss-queue entry, and
-* a buffer hit whose promotion was not dropped as a duplicate.
+* a buffer hit that is not a duplicate of a pending promotion or of the lookup just ahead, whether or not
+  ``CTRL.PROMOTE_EN`` lets it be promoted.
 
 Buffer hits are included so that a stride that the buffer already covers keeps training. A lookup answered from a
 translation held by a queue is not an event. Events are processed one at a time, and each takes about six cycles, in
@@ -1031,3 +1036,51 @@ its run record.
 Release 1.1 changed the RTL for power (runs r14 to r16), for the sign-off RTL check (run r18) and for the gate
 enables in a four-state netlist run (run r21), and the design review's release 1.1 rows cover it. Its RTL is frozen
 again at commit ``7df0c6b``, which run r23 signed off, with the outline, the macro places and the pins of release 1.0.
+
+Release 1.2 is a metal-only change on that frozen RTL. ``rtl/`` stays as it is at ``7df0c6b``, so that make rebuilds
+the base layout, and the change is the patch ``eco/promote_en.patch``, which make applies to a copy.
+
+Spare cells and metal ECOs
+==========================
+
+The block is one tile repeated 96 times on the die, so a change of function after tape-out should need new metal
+masks alone. The base layout therefore carries spare cells, and a change is made by connecting them in metal.
+
+Spare cells
+-----------
+
+Spare cells are placed in groups, about 1% of the standard cells in total. A group holds the types that a small patch
+of this RTL maps to: inverters, two-input NAND and NOR gates, AOI21 and OAI21 gates, an XOR2 gate, buffers and scan
+flip-flops, with a TIEHI and a TIELO cell of its own. The groups are placed after global placement by a query on the
+placement. They are spread evenly over the row bands and placed more densely where the control units sit, and never
+inside a macro halo or in a channel that the placement has already filled. Legalization then moves them with the rest
+of the cells.
+
+Every gate input of a spare is tied through the group's tie cells, and the spare gates and tie cells are
+``dont_touch``, so that repair neither removes nor resizes them. A spare flip-flop is left free, because a
+``dont_touch`` flip-flop stops the clock-tree builder. Its ``CLK``, ``D``, ``SI`` and ``SE`` pins are tied low, so it
+never toggles and the tree builder takes it for no sink. The scan flip-flops of the kit have no reset pin, and the
+RTL resets its registers synchronously through ``D``, so a spare needs no reset connection. A spare is free while
+every input is on a tie net. The spares stay out of the scan chains.
+
+ECO flow
+--------
+
+An ECO starts from the routed database of the base, and it stops if the base DEF's SHA-256 differs from the one
+committed with the change. It then runs these steps.
+
+#. The changed RTL is synthesized with the synthesis script of the base.
+#. Both netlists are simulated on the same random register states and inputs, with ``scan_en`` and ``scan_mode`` at
+   0. A register whose next state differs, or that only the new netlist has, is a changed point. The changed logic is
+   the part of the changed points' fan-in cones whose nets equal no net of the base.
+#. The base nets that must take the new logic are found from the new netlist's nets, with the new registers held at
+   each value. A base net can keep some of its loads, for example the promotion request, which still trains the
+   predictor.
+#. The patched base is simulated against the new netlist on every point, and the ECO stops on any difference.
+#. The patch is mapped onto the spare types alone, and each cell goes onto the nearest free spare of its type.
+#. A new flip-flop takes its clock from the tree leaf that the other registers of its group use.
+#. The changed nets are rerouted by incremental global routing and detailed routing, with their old wires taken out.
+   No cell is added, removed, moved or resized.
+
+The sign-off command compares the result with the base in ``[frozen]`` (base layers, pins and outline), proves it
+equal to the netlist of the changed RTL, and runs every other check on it as on any layout.
