@@ -132,6 +132,23 @@ early: $(BUILD)/repair/stlb.def
 # Continuous integration of the flow
 ci-flow: report image check-plan check-plan-bad equiv early
 
+# Release 1.2 sources
+# The ECO's RTL is release 1.1's with the patch of eco/ applied to a copy, rebuilt
+# when either changes.
+ECO_PATCH := eco/promote_en.patch
+ECO_RTL_DIR := build/eco/rtl
+ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+.PHONY: eco-rtl
+eco-rtl: build/eco/sources.sha
+build/eco/sources.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(RTL_FILES) $(ECO_PATCH); } > $@.new
+	@if cmp -s $@.new $@ && [ -f $(ECO_RTL_DIR)/stlb.sv ]; then rm $@.new; else \
+	  rm -rf $(ECO_RTL_DIR) && mkdir -p $(ECO_RTL_DIR) && cp $(RTL_FILES) $(ECO_RTL_DIR)/ && \
+	  patch -p1 -s -d build/eco < $(ECO_PATCH) && mv $@.new $@ && echo "eco-rtl: $(ECO_PATCH) applied to $(ECO_RTL_DIR)"; fi
+
+-include flow/metal_eco.mk
+
 # Clock tree, routing and finishing
 -include flow/backend.mk
 -include flow/handoff.mk
