@@ -6,6 +6,7 @@ import csv
 import os
 import re
 import sys
+import tomllib
 
 # Registers that a later RTL renamed or split, by their new name
 RENAMED = [
@@ -58,6 +59,29 @@ def groups(folder):
     return table
 
 
+def fixed_macro_mw(limits, instances):
+    # Sum the fixed figure of each macro instance, which the sign-off power check adds
+    with open(limits, "rb") as handle:
+        figures = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+    if not figures:
+        fail(f"no [power] macro_mw in {limits}")
+    total = 0.0
+    found = 0
+    if not os.path.isfile(instances):
+        fail(f"missing {instances}")
+    with open(instances, newline="") as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    if not rows or "cell" not in rows[0]:
+        fail(f"{instances} has no column cell")
+    for row in rows:
+        if row["cell"] in figures:
+            total += float(figures[row["cell"]])
+            found += 1
+    if not found:
+        fail(f"no macro of {limits} in {instances}")
+    return total
+
+
 def rst_table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
@@ -73,6 +97,8 @@ def main():
     parser.add_argument("--after", required=True, help="tables folder of the second run")
     parser.add_argument("--names", default="before,after", help="column names of the two runs")
     parser.add_argument("--top", type=int, default=15, help="groups to list")
+    parser.add_argument("--limits", help="limits file whose [power] macro_mw the sign-off power check adds")
+    parser.add_argument("--instances", help="power/instances.tsv of a sign-off run, for the macro instances")
     args = parser.parse_args()
     first, second = args.names.split(",")
 
@@ -80,12 +106,29 @@ def main():
     before = classes(args.before)
     after = classes(args.after)
     rows = []
+    labels = {"macros": "macros, Liberty views", "all": "all, Liberty views"}
     for name in list(before) + [name for name in after if name not in before]:
         old = float(before[name]["total_mw"]) if name in before else 0.0
         new = float(after[name]["total_mw"]) if name in after else 0.0
-        rows.append([name, f"{old:.3f}", f"{new:.3f}", f"{new - old:+.3f}"])
+        rows.append([labels.get(name, name), f"{old:.3f}", f"{new:.3f}", f"{new - old:+.3f}"])
+
+    # Add the sign-off figures, which carry the fixed macro power as well
+    if args.limits:
+        if not args.instances:
+            fail("--limits needs --instances")
+        fixed = fixed_macro_mw(args.limits, args.instances)
+        for name, label in (("macros", "macros, sign-off"), ("all", "all, sign-off")):
+            old = float(before[name]["total_mw"]) + fixed
+            new = float(after[name]["total_mw"]) + fixed
+            rows.append([label, f"{old:.3f}", f"{new:.3f}", f"{new - old:+.3f}"])
     print(rst_table(["Class", f"{first} (mW)", f"{second} (mW)", "Change (mW)"], rows))
     print()
+    if args.limits:
+        print(f"The Liberty rows count what the macros' typical views give at the workload. The sign-off rows add "
+              f"the fixed macro power of the specification ({fixed:.1f} mW in all, from [power] macro_mw of "
+              f"{os.path.basename(args.limits)}), which the sign-off power check adds to each macro instance "
+              f"for the IR drop.")
+        print()
 
     # Compare the register groups that drew most before
     before = groups(args.before)
