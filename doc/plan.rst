@@ -341,10 +341,15 @@ with the entries' valid bits in flip-flops.
 Two kinds of event reach it, each with its port, page and context:
 
 * a lookup that allocates a new miss-queue entry, and
-* a buffer hit that is not a duplicate of a pending promotion or of the lookup just ahead, whether or not
-  ``CTRL.PROMOTE_EN`` lets it be promoted.
+* a buffer hit that is not a duplicate, whether or not ``CTRL.PROMOTE_EN`` lets it be promoted. A hit is a
+  duplicate when a pending promotion holds its page, or when the lookup just ahead hit the same page and was itself
+  an event.
 
-Buffer hits are included so that a stride that the buffer already covers keeps training. A lookup answered from a
+Buffer hits are included so that a stride that the buffer already covers keeps training. While ``CTRL.PROMOTE_EN``
+is 0 a page stays in the buffer, so a port that comes back to it after other lookups trains on it again. The delta of
+0 then restarts that port's training, and two pages that alternate can train the predictor to send prefetch walks
+for pages that the buffer already holds, whose fills are dropped. With the bit at 1 the page is promoted on its first
+hit and later lookups hit the main array, which trains nothing. A lookup answered from a
 translation held by a queue is not an event. Events are processed one at a time, and each takes about six cycles, in
 which the macro does one read and one read-modify-write. An event that arrives while the predictor is busy and its
 two-entry event queue is full is dropped and counted in ``TRAIN_DROPPED``.
