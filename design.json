@@ -47,7 +47,8 @@
       "+test=context +seed=11",
       "+test=flush +seed=12"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "defines": ["STLB_RELEASE_1_1"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/stlb_model_pkg.sv",

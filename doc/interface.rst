@@ -550,7 +550,9 @@ Fields
      - 1 promotes a lookup that hits the prefetch buffer into the main array. With 0 such a lookup is answered from
        the buffer exactly as with 1, and it trains the predictor and counts in ``HITS_BUFFER`` as before, but no
        promotion is queued, and the buffer entry stays valid until a fill replaces it, a parity error drops it or a
-       flush clears it. The bit is read in the lookup's S3 cycle. Added in release 1.2. Release 1.1 always promotes
+       flush clears it. The bit is read in the lookup's S3 cycle. A CTRL write takes effect in the core cycle after
+       the one in which the access is performed, so a lookup whose S3 cycle is the write's still reads the old value.
+       Added in release 1.2. Release 1.1 always promotes
        and reads the bit as 0. Every CTRL write sets the bit, so software written for release 1.1 must be changed to
        write it as 1.
    * - CTRL

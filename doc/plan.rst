@@ -267,7 +267,8 @@ already in the queue is still written when the bit is cleared. A promotion write
 way that the LRU picks, an invalid way first, sets the prefetched bit and clears the buffer entry's valid bit in the
 same cycle.
 
-An install of a demand result writes the way that the LRU picks, an invalid way first, with the prefetched bit clear.
+An install of a demand result writes the way that the LRU picks, the lowest-numbered invalid way first, with the
+prefetched bit clear.
 An install or a promotion makes its way the most recently used, as a hit does, so that a second write into the set
 picks another way. The write reads all four ways in its slot, and in S2 it invalidates every older copy of the same page
 under a wider context rule (same VMID, and either entry global or equal ASIDs). A global and a per-ASID translation of

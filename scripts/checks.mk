@@ -23,12 +23,14 @@ CELL_DIR ?= $(CHECK_DIR)/cells
 KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # Bench files and runs from the design description
-design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+DESIGN_JSON ?= design.json
+design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
 BENCH_TOP := $(call design_field,d["bench"]["top"])
 BENCH_FILES := $(call design_field," ".join(d["bench"]["files"]))
 BENCH_PERIOD := +period_ns=$(call design_field,d["clocks"][0]["period_ns"])
-IDLE_ARGS := $(call design_field,next(a for a in d["bench"]["plusargs"] if "+test=idle" in a.split())) $(BENCH_PERIOD)
-WORKLOAD_ARGS := $(call design_field,next(a for a in d["bench"]["plusargs"] if "+test=workload" in a.split())) $(BENCH_PERIOD)
+BENCH_DEFINES := $(call design_field," ".join("+define+" + name for name in d["bench"].get("defines", [])))
+IDLE_ARGS := $(call design_field,next(a for a in d["bench"]["plusargs"] if "+test=idle" in a.split())) $(BENCH_PERIOD) $(BENCH_DEFINES)
+WORKLOAD_ARGS := $(call design_field,next(a for a in d["bench"]["plusargs"] if "+test=workload" in a.split())) $(BENCH_PERIOD) $(BENCH_DEFINES)
 
 check_env = SETUP_DIR=$(CHECK_SETUP) SDC_FILE=$(CHECK_SDC) THREADS=$(CHECK_THREADS) CHECK_DIR=$(CHECK_DIR) \
   CELL_DIR=$(CELL_DIR) SIM="$(CHECK_SIM) --threads $(CHECK_THREADS)" LAYOUT="$(LAYOUT)"
@@ -164,3 +166,8 @@ power-groups:
 	python3 scripts/power_groups.py --instances $(POWER_RUN)/power/instances.tsv --activity $(POWER_RUN)/activity/activity.tcl \
 	  --netlist $(FINAL_DIR)/stlb.v --def $(FINAL_DIR)/stlb.def --registers $(POWER_REGISTERS) --report $(POWER_RUN)/report.json \
 	  $(if $(POWER_VCD),--vcd $(POWER_VCD) --sim-log $(POWER_SIM_LOG)) --out $(CHECK_DIR)/power_groups
+
+# Hand mutants of PROMOTE_EN on the release 1.2 RTL, each of which the main bench must catch
+.PHONY: promote-mutants
+promote-mutants: eco-rtl
+	$(call run_check,promote_mutants,$(check_env) bash tests/mutants/promote_mutants.sh)

@@ -40,9 +40,23 @@ package stlb_model_pkg;
   localparam logic [11:0] REG_PARITY_ERRORS = 12'h12C;
   localparam logic [11:0] REG_INSTALLS = 12'h130;
 
+  // CTRL fields
+  localparam logic [31:0] CTRL_PF_EN = 32'h0000_0001;
+  localparam logic [31:0] CTRL_PROMOTE_EN = 32'h0000_0002;
+  localparam logic [31:0] CTRL_PARITY_INJECT = 32'h0000_0010;
+  localparam logic [31:0] CTRL_FLUSH = 32'h0000_0100;
+
+  // Release 1.1 has no PROMOTE_EN, so CTRL[1] reads 0 and every buffer hit asks for a promotion.
+`ifdef STLB_RELEASE_1_1
+  localparam bit PROMOTE_EN_PRESENT = 0;
+`else
+  localparam bit PROMOTE_EN_PRESENT = 1;
+`endif
+  localparam logic [31:0] CTRL_FIELDS = CTRL_PF_EN | CTRL_PARITY_INJECT | (PROMOTE_EN_PRESENT ? CTRL_PROMOTE_EN : '0);
+
   // reset values and constants
   localparam logic [31:0] ID_VALUE = 32'h53544C42;
-  localparam logic [31:0] CTRL_RESET = 32'h0000_0001;
+  localparam logic [31:0] CTRL_RESET = CTRL_PF_EN | (PROMOTE_EN_PRESENT ? CTRL_PROMOTE_EN : '0);
   localparam logic [31:0] WALK_SLOTS_RESET = 32'd16;
   localparam logic [31:0] PF_SHARE_RESET = 32'd8;
   localparam logic [31:0] PF_THRESHOLD_RESET = 32'd2;
@@ -432,6 +446,16 @@ package stlb_model_pkg;
     if (candidates.size() == 0)
       return legal ? ACCESS_PRIVILEGED : ACCESS_READ;
     return candidates[random.below(candidates.size())];
+  endfunction
+
+  // CTRL value that a write of data leaves, FLUSH aside
+  function automatic logic [31:0] ctrl_written(logic [31:0] data);
+    return data & CTRL_FIELDS;
+  endfunction
+
+  // A buffer hit asks for a promotion when CTRL reads this
+  function automatic bit ctrl_promotes(logic [31:0] ctrl);
+    return !PROMOTE_EN_PRESENT || (ctrl & CTRL_PROMOTE_EN) != 0;
   endfunction
 
   function automatic string status_name(logic [1:0] status);
