@@ -38,7 +38,8 @@ $(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(LOAD),))
 $(eval $(call stamp,pdn,$(BUILD)/floorplan/stlb.odb flow/pdn.tcl $(LOAD),))
 $(eval $(call stamp,scan,$(BUILD)/pdn/stlb.odb flow/scan_replace.tcl $(LOAD),))
 $(eval $(call stamp,place,$(BUILD)/scan/stlb.odb flow/place.tcl flow/scan_trace.tcl $(LOAD),seed $(PLACE_SEED)))
-$(eval $(call stamp,repair,$(BUILD)/place/stlb.odb flow/repair.tcl $(LOAD),))
+$(eval $(call stamp,spares,$(BUILD)/place/stlb.odb flow/spares.tcl flow/spares_grid.tcl $(LOAD),))
+$(eval $(call stamp,repair,$(BUILD)/spares/stlb.odb flow/repair.tcl $(LOAD),))
 $(eval $(call stamp,report,$(BUILD)/repair/stlb.odb $(BUILD)/floorplan/regions.tcl flow/report.tcl $(LOAD),))
 $(eval $(call stamp,image,$(BUILD)/repair/stlb.def flow/image.tcl $(SETUP),))
 
@@ -81,14 +82,23 @@ $(BUILD)/place/stlb.odb: $(STAMPS)/place.sha
 	INPUT_DB=$(BUILD)/scan/stlb.odb STAGE_DIR=$(@D) $(LAYOUT) flow/place.tcl > $(@D)/stage.log 2>&1 || { tail -20 $(@D)/stage.log; exit 1; }
 	@grep -h "^scan:\|^place:" $(@D)/stage.log
 
+# Spare cells for metal-only ECOs, placed beside the global placement
+.PHONY: spares
+spares: $(BUILD)/spares/stlb.odb
+$(BUILD)/spares/stlb.odb: $(STAMPS)/spares.sha
+	@mkdir -p $(@D)
+	INPUT_DB=$(BUILD)/place/stlb.odb STAGE_DIR=$(@D) $(LAYOUT) flow/spares.tcl > $(@D)/stage.log 2>&1 || { tail -20 $(@D)/stage.log; exit 1; }
+	@grep -h "^spares: [0-9]" $(@D)/stage.log
+
 repair: $(BUILD)/repair/stlb.odb
 $(BUILD)/repair/stlb.odb: $(STAMPS)/repair.sha
 	@mkdir -p $(@D)
-	INPUT_DB=$(BUILD)/place/stlb.odb STAGE_DIR=$(@D) $(LAYOUT) flow/repair.tcl > $(@D)/stage.log 2>&1 || { tail -20 $(@D)/stage.log; exit 1; }
+	INPUT_DB=$(BUILD)/spares/stlb.odb STAGE_DIR=$(@D) $(LAYOUT) flow/repair.tcl > $(@D)/stage.log 2>&1 || { tail -20 $(@D)/stage.log; exit 1; }
 	@grep -h "^repair:" $(@D)/stage.log
 
 $(BUILD)/floorplan/regions.tcl: $(BUILD)/floorplan/stlb.odb ;
 $(BUILD)/scan/stlb.def: $(BUILD)/scan/stlb.odb ;
+$(BUILD)/spares/stlb.def $(BUILD)/spares/spares.tsv $(BUILD)/spares/spares.rpt: $(BUILD)/spares/stlb.odb ;
 $(BUILD)/repair/stlb.def $(BUILD)/repair/stlb.v: $(BUILD)/repair/stlb.odb ;
 
 # Placement report and picture
@@ -193,6 +203,33 @@ runs/layout.png: $(BUILD)/final/stlb.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final/stlb.def IMAGE_FILE=$@ IMAGE_WIDTH=600 \
 	  openroad -no_splash -exit flow/image.tcl > $(BUILD)/final/readme_image.log 2>&1 < /dev/null
 	@test -s $@
+
+# Spare cells
+# The report reads any database from the spares stage on (INPUT_DB, the final one
+# by default, or an ECO's) and writes beside it. The stage's table finds spares
+# removed, resized or moved since, and the DEFs of the later stages tell
+# legalization apart from what each stage after it did.
+.PHONY: spare-report spare-image spare-power
+spare-report: INPUT_DB ?= $(BUILD)/final/stlb.odb
+spare-report: SPARE_RPT ?= $(dir $(INPUT_DB))spares.rpt
+spare-report:
+	INPUT_DB=$(INPUT_DB) SPARE_RPT=$(SPARE_RPT) SPARE_TABLE=$(BUILD)/spares/spares.tsv SPARE_REFERENCE_DEF="$(wildcard $(foreach stage,repair cts route eco,$(BUILD)/$(stage)/stlb.def))" \
+	  $(LAYOUT) scripts/spare_report.tcl > $(SPARE_RPT:.rpt=.log) 2>&1 || { tail -20 $(SPARE_RPT:.rpt=.log); exit 1; }
+	@grep -h "^spare_report:" $(SPARE_RPT:.rpt=.log)
+
+# Picture of the routed block with the spares marked
+spare-image: $(BUILD)/final/spares.png
+$(BUILD)/final/spares.png: $(BUILD)/final/stlb.def scripts/spare_image.tcl flow/spares_grid.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final/stlb.def IMAGE_FILE=$@ \
+	  openroad -gui -no_splash scripts/spare_image.tcl > $(@D)/spares_image.log 2>&1 < /dev/null
+	@test -s $@
+
+# Power of the spares beside the standard cells', at TT on the final parasitics
+spare-power: $(BUILD)/final/spare_power.rpt
+$(BUILD)/final/spare_power.rpt: $(BUILD)/final/stlb.odb scripts/spare_power.tcl flow/spares_grid.tcl
+	INPUT_DB=$(BUILD)/final/stlb.odb SPARE_SPEF=$(BUILD)/final/stlb.spef SPARE_POWER_RPT=$@ \
+	  $(LAYOUT) scripts/spare_power.tcl > $(@D)/spare_power.log 2>&1 || { tail -20 $(@D)/spare_power.log; exit 1; }
+	@cat $@
 
 -include scripts/docs.mk
 

@@ -317,11 +317,31 @@ set clk_lengths [lrange $lengths 0 [expr {$clk_chains - 1}]]
 set spread [expr {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths]}]
 check chain_balance [expr {$spread <= 1}] "clk chain lengths $clk_lengths, spread $spread"
 
+# Tell spare flops by their clock pin, which a tie cell holds low
+# A spare that an ECO has taken is clocked, and is then held to the chain rules.
+proc spare_flop {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Check that every scan flop is stitched and no reset synchronizer is
 set loose 0
 set synchronizers 0
+set spares 0
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
+  if {[string match SDFH* $cell] && [spare_flop $inst]} {
+    incr spares
+    continue
+  }
   if {[string match SDFH* $cell] && ![dict exists $in_chain [$inst getName]]} {
     incr loose
   }
@@ -329,7 +349,7 @@ foreach inst [$block getInsts] {
     incr synchronizers
   }
 }
-check chain_cover [expr {$loose == 0 && $synchronizers == 0}] "$loose scan flops outside the chains, $synchronizers reset synchronizer flops inside"
+check chain_cover [expr {$loose == 0 && $synchronizers == 0}] "$loose scan flops outside the chains, $synchronizers reset synchronizer flops inside, $spares unclocked spare flops left out"
 
 # Check that every test enable comes from scan_en
 set stray 0
@@ -337,6 +357,9 @@ set enables 0
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
   if {![string match SDFH* $cell] && ![string match ICG* $cell]} {
+    continue
+  }
+  if {[string match SDFH* $cell] && [spare_flop $inst]} {
     continue
   }
   incr enables
