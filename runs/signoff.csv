@@ -19,3 +19,23 @@ stlb,stdcell_power_mw,7.2526
 stlb,synth_cells,45042
 stlb,timed_endpoints,37517
 stlb,wire_length_um,540945
+stlb_base,bench_cycles,3368
+stlb_base,bench_idle_end_ns,6740
+stlb_base,bench_idle_start_ns,490
+stlb_base,bench_lookup_rate_pct,100
+stlb_base,bench_workload_end_ns,8137.5
+stlb_base,bench_workload_start_ns,4388.37
+stlb_base,cell_area_um2,8224.46
+stlb_base,core_area_um2,25227.3
+stlb_base,die_area_um2,28122.7
+stlb_base,excepted_endpoints,11612
+stlb_base,exceptions,11
+stlb_base,hold_slack_ns,0.018415
+stlb_base,max_delays_ns,11.25
+stlb_base,period_ns,1.25
+stlb_base,power_mw,30.3725
+stlb_base,setup_slack_ns,0.150461
+stlb_base,stdcell_power_mw,7.61523
+stlb_base,synth_cells,45042
+stlb_base,timed_endpoints,37517
+stlb_base,wire_length_um,550695
