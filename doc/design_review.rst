@@ -202,3 +202,95 @@ depths 16, 18 and 40, no mismatch), mutants of each new enable, and timing of th
      - The review's lockstep traffic (0 firings), and the same traffic on three designs with a queue compare forced
        off (13 to 1,076 firings)
      - Pass
+
+Release 1.2
+===========
+
+The ``PROMOTE_EN`` change of the specification and the plan for making it as a metal-only ECO on spare cells were
+reviewed before the testbench, the spare cells and the ECO stage were written. The review worked each case through
+the documents and timed a clock leaf of the r28 layout with added load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 18 18
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - The release 1.1 layout (DEF ``f3b55590...``) holds no spare cell, so nothing on its masks can be connected,
+       and placing spares moves legalization, the tree and every route.
+     - high
+     - The base of release 1.2 is a new layout of the release 1.1 RTL with spare cells, which needs a full mask set
+       once. Later changes are metal-only on it. Its DEF checksum is committed in ``eco/base.sha256``, and the ECO
+       stage stops on any other base.
+     - Base sign-off (r32), ``[frozen]`` of the release configuration
+     - Pass. r32 gives SIGNOFF PASS on the base, DEF ``b87ed458...``.
+   * - E2
+     - Software written for release 1.1 writes 0x101 to flush, 0x11 to inject and 0 or 1 for ``PF_EN``. Each such
+       write clears ``PROMOTE_EN`` on release 1.2, so promotion stops until a core reset.
+     - high
+     - None to the register, whose reset value and write rule the release 1.2 specification sets. The register
+       description and the integration guide state that every CTRL write sets the bit and that release 1.1 software
+       must write it as 1.
+     - Every CTRL write of the testbench keeps the bit set (r33)
+     - Open for the software of the core
+   * - E3
+     - Random register states give a good buffer hit about once in 160,000 patterns, because its parity must match.
+       The ECO's simulation may then take the gated promotion request for the ungated one and leave the gating out.
+     - medium
+     - The ECO stage justifies rare values of the changed region before it compares, and sign-off proves every point.
+     - Sign-off ``equiv``, ``rtl`` and ``gatesim`` of the ECO layout (r34)
+     - Fail. The stage moved only the enables of the slot clock gates. The slot valid, written and age bits still
+       take the ungated request, so 136 registers differ and the netlist promotes with the bit at 0.
+   * - E4
+     - With the bit at 0, a port that alternates between two pages of the buffer trains the predictor on every
+       hit, and it can send prefetch walks for pages that the buffer holds, whose fills are dropped.
+     - medium
+     - None. Without training on buffer hits a stride that the buffer covers mistrains (row R5), which costs more.
+       The specification states the effect.
+     - Duplicate rule and hits with the bit at 0 against the model (``test=stride``)
+     - Pass for the model. The alternating case is not run.
+   * - E5
+     - ``[frozen]`` compares the ECO with the base that make built, not with masks, and lists no changed layer.
+     - medium
+     - ``make check-base-layers`` compares every GDS layer of the ECO with the base GDS and fails on a base layer
+       that differs. A fault that moves one cell must make it fail.
+     - ``make signoff``, fault ``base_layer_moved``
+     - See r34
+   * - E6
+     - A flip-flop added on a clock leaf lowers hold on the leaf's other sinks by about 0.7 ps per fF, and no later
+       step repairs hold.
+     - medium
+     - The new flip-flop joins the nearest leaf of its register group's clock. The ECO stage times both modes at FF
+       after the reroute.
+     - ECO report and sign-off slack (r34)
+     - Pass. Hold stays at 19.8 ps at FF in both modes.
+   * - E7
+     - The duplicate rule for training read differently in two sections for three hits in a row.
+     - low
+     - One rule in the specification.
+     - ``test=stride``
+     - Pass
+   * - E8
+     - A new flip-flop left out of the scan chains leaves the change untested by scan.
+     - low
+     - The ECO stitches it into the nearest chain in metal.
+     - Scan shift simulation of the ECO layout (r34)
+     - See r34
+   * - E9
+     - ``dont_touch`` on spares and clock gates blocks the pin changes of an ECO.
+     - low
+     - The ECO stage lifts the mark for each move and sets it again.
+     - ECO stage log
+     - Pass
+   * - E10
+     - With the bit at 0 the buffer fills up, and both buffer banks are read on most lookups, which no power run
+       covers.
+     - low
+     - None. The power figures hold for the reset value.
+     - Not run
+     - Open

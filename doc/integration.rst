@@ -255,12 +255,25 @@ Flushing translations
 The block does not see the core's TLB invalidations. After the OS changes a page table entry, it must flush the block
 as follows.
 
-#. Write CTRL (0x004) with FLUSH (bit 8) set and PF_EN (bit 0) at its current value, for example 0x00000101 with
-   prefetching on. The write completes without waiting for the flush.
+#. Write CTRL (0x004) with FLUSH (bit 8) set and PF_EN (bit 0) and PROMOTE_EN (bit 1) at their current values, for
+   example 0x00000103 with prefetching and promotion on. The write completes without waiting for the flush.
 #. Poll STATUS (0x008) until FLUSH_BUSY (bit 0) reads 0.
 
 Lookups need not be stopped. They wait in the port buffers during the flush, and lookups that waited for a walk are
 answered RETRY. After FLUSH_BUSY reads 0, no response carries a translation from before the flush.
+
+Register map of release 1.2
+===========================
+
+Release 1.2 adds one field, CTRL[1] ``PROMOTE_EN``, and CTRL now resets to 0x00000003. While the bit is 1 the block
+behaves as release 1.1. While it is 0, a lookup that hits the prefetch buffer is answered from the buffer but not
+promoted into the main array, and ``PROMOTIONS`` stops counting. Every CTRL write sets the bit, so driver code written
+for release 1.1 must be changed: its writes of 0x101 (flush), 0x11 (parity injection) and 0x0 or 0x1 (``PF_EN``)
+would turn promotion off until the next core reset. Read CTRL, change the fields you mean to change and write the
+whole word back. An APB reset leaves the bit as it is, and a core reset sets it to 1.
+
+No other register, port, pin or timing arc changes. Release 1.2 is made in metal on the base layout, which carries
+spare cells, so the outline, the pins and the LEF are those of release 1.1.
 
 What the block does not cover
 =============================
