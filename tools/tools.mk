@@ -12,3 +12,4 @@ EQUIV = bash tools/equiv.sh
 MUTANT_EQUIV = bash tools/mutant_equiv.sh
 RELEASE_EQUIV = bash tools/release_equiv.sh
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version
+PATCH_SYNTH = $(GATESYN) tools/patch_synth.tcl
