@@ -137,7 +137,7 @@ equiv: $(BUILD)/repair/stlb.v
 
 # Early sign-off on the placed DEF
 early: $(BUILD)/repair/stlb.def
-	signoff run signoff/stlb.toml --early $(BUILD)/repair/stlb.def
+	signoff run signoff/stlb_base.toml --early $(BUILD)/repair/stlb.def
 
 # Continuous integration of the flow
 ci-flow: report image check-plan check-plan-bad equiv early
@@ -178,10 +178,17 @@ CI_SIGNOFF := build/signoff/ci
 .PHONY: ci ci-function
 # The proof of mutant 19 is open on the RTL of release 1.1 (doc/release.rst), so
 # make mutant-equiv runs outside CI until it decides again.
-ci: ci-function ci-flow check-xprop
+# The function checks judge release 1.2, and the bench also runs on release 1.1
+# under its define, since the base is built from it.
+ci: ci-function ci-flow ci-xprop promote-mutants
 
-ci-function:
+ci-function: eco-rtl
 	signoff run signoff/stlb.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/function
+	signoff run signoff/stlb_base.toml --only design,bench --out $(CI_SIGNOFF)/base_bench
+
+.PHONY: ci-xprop
+ci-xprop: eco-rtl
+	$(MAKE) check-xprop DESIGN_JSON=eco/design.json
 
 # Whole layout and sign-off
 # make signoff rebuilds the block from the sources to GDS, runs the sign-off
@@ -193,9 +200,23 @@ SIGNOFF_ARGS ?=
 .PHONY: layout signoff
 layout: report image gds final-image
 
-signoff: layout handoff
+# The release is the metal ECO on the base, so the own checks, the outline and the
+# hand-off views read the ECO's layout and the release 1.2 sources by default.
+signoff: layout metal-eco handoff
 	signoff run signoff/stlb.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); status=$$?; \
-	$(MAKE) checks check-plan check-outline check-views; checks=$$?; \
+	$(MAKE) checks check-plan check-outline check-views check-base-layers; checks=$$?; \
+	exit $$(( status || checks ))
+
+# Sign-off of the base layout
+# The base is release 1.1 with the spare cells, judged with the bench of release
+# 1.1. The hand-off views are those of the release, so they are not compared here.
+BASE_SIGNOFF_OUT := build/signoff/stlb_base
+BASE_CHECKS = FINAL_DIR=$(BUILD)/final CHAIN_REPORT=$(BUILD)/place/chains.rpt RELEASE_LAYOUT= DESIGN_JSON=design.json \
+  OUTLINE_DEF=$(BUILD)/final/stlb.def
+.PHONY: signoff-base
+signoff-base: layout
+	signoff run signoff/stlb_base.toml $(SIGNOFF_ARGS) --out $(BASE_SIGNOFF_OUT); status=$$?; \
+	$(MAKE) checks check-plan check-outline SIGNOFF_REPORT=$(BASE_SIGNOFF_OUT)/report.json $(BASE_CHECKS); checks=$$?; \
 	exit $$(( status || checks ))
 
 # Small picture of the routed block for the README and the run records

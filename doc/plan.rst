@@ -1056,13 +1056,30 @@ Spare cells
 -----------
 
 Spare cells are placed in groups, about 1% of the standard cells in total. A group holds the types that a small patch
-of this RTL maps to: inverters, two-input NAND and NOR gates, AOI21 and OAI21 gates, an XOR2 gate, buffers and scan
-flip-flops, with a TIEHI and a TIELO cell of its own. The groups are placed after global placement by a query on the
+of this RTL maps to, in the size and threshold flavour that the design uses most, with a TIEHI and a TIELO cell of its
+own.
+
+=========  =====================  ===============
+Type       Cell                   In each group
+=========  =====================  ===============
+inverter   INVx1_ASAP7_75t_R      4
+NAND2      NAND2x1_ASAP7_75t_R    3
+NOR2       NOR2x1_ASAP7_75t_R     3
+AOI21      AOI21x1_ASAP7_75t_R    2
+OAI21      OAI21x1_ASAP7_75t_R    2
+XOR2       XOR2x2_ASAP7_75t_R     1
+buffer     BUFx4_ASAP7_75t_R      2
+scan flop  SDFHx1_ASAP7_75t_R     2
+ties       TIEHIx1, TIELOx1       1 each
+=========  =====================  ===============
+
+At 50,034 cells after global placement that gives 24 groups of 21 cells (504). The groups are placed after global placement by a query on the
 placement. They are spread evenly over the row bands and placed more densely where the control units sit, and never
 inside a macro halo or in a channel that the placement has already filled. Legalization then moves them with the rest
 of the cells.
 
-Every gate input of a spare is tied through the group's tie cells, and the spare gates and tie cells are
+The inputs of a NAND gate and the B input of an OAI gate are tied high, so that either can serve as an inverter or a
+NOR gate by moving only the pins it uses, and every other gate input is tied low. The spare gates and tie cells are
 ``dont_touch``, so that repair neither removes nor resizes them. A spare flip-flop is left free, because a
 ``dont_touch`` flip-flop stops the clock-tree builder. Its ``CLK``, ``D``, ``SI`` and ``SE`` pins are tied low, so it
 never toggles and the tree builder takes it for no sink. The scan flip-flops of the kit have no reset pin, and the
@@ -1084,9 +1101,18 @@ committed with the change. It then runs these steps.
    predictor.
 #. The patched base is simulated against the new netlist on every point, and the ECO stops on any difference.
 #. The patch is mapped onto the spare types alone, and each cell goes onto the nearest free spare of its type.
-#. A new flip-flop takes its clock from the tree leaf that the other registers of its group use.
+#. A new flip-flop takes its clock from the nearest tree leaf that the other registers of its group use. It is
+   renamed after the register of the new netlist, so that the equivalence checks pair it, and it is stitched into
+   the nearest chain in metal: its ``SI`` takes the output of one chain member, the next member's ``SI`` takes its
+   ``QN``, and its ``SE`` joins the nearest net of the ``scan_en`` tree. The chain report is written again.
+#. The ``dont_touch`` mark of a spare, a clock gate or a tie net is lifted for each pin change and set again.
 #. The changed nets are rerouted by incremental global routing and detailed routing, with their old wires taken out.
    No cell is added, removed, moved or resized.
 
 The sign-off command compares the result with the base in ``[frozen]`` (base layers, pins and outline), proves it
-equal to the netlist of the changed RTL, and runs every other check on it as on any layout.
+equal to the netlist of the changed RTL, and runs every other check on it as on any layout. ``make
+check-base-layers`` also compares every GDS layer below M1 with the base GDS, and fails if any differs.
+
+The metal ECO is a stage of its own (``flow/metal_eco.tcl``), apart from the timing ECO of the base flow
+(``flow/eco.tcl``), and it adds no cell, so it cannot repair hold with buffers. It times both modes after routing and
+reports the paths through the patch.

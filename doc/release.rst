@@ -2,6 +2,61 @@
 Fogbow-STLB release notes
 ===========================
 
+Release 1.2 (not signed off)
+============================
+
+Release 1.2 adds CTRL[1] ``PROMOTE_EN`` (reset 1), with which software can keep buffer hits out of the main array.
+It is made as a metal-only ECO on a new base layout: the RTL of release 1.1 with 504 spare cells, placed after global
+placement. The base is signed off (run r32), and the ECO layout is not (run r34). Release 1.1 stays the signed-off
+release, and it is rebuilt from its own commit.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Change
+     - Runs and documents
+   * - CTRL[1] ``PROMOTE_EN`` in the specification, with its outcomes against traffic and resets, and the RTL change
+       as the patch ``eco/promote_en.patch``, which make applies to a copy of release 1.1's RTL
+     - ``doc/interface.rst``, ``doc/plan.rst``, ``doc/design_review.rst`` (E1 to E10)
+   * - The testbench follows the change, checks release 1.1 under a define, has the new directed cases, and catches
+       mutants 9 and 108 in its gate run. 17 hand mutants of the change are all caught (``make promote-mutants``)
+     - r33
+   * - A spares stage after global placement: 24 groups of 21 cells, placed by bins, halos and control-cell density,
+       and a base sign-off configuration ``signoff/stlb_base.toml``
+     - r32
+   * - Stage margins from three draws of the base flow with spares
+     - r31
+   * - A metal ECO stage (``make metal-eco``) that finds the changed logic by simulation of both netlists, maps it
+       onto free spares, moves the loads and reroutes the touched nets, and a check that every GDS layer below M1
+       is unchanged (``make check-base-layers``)
+     - r34
+   * - The power comparison labels what its macro rows count and adds the sign-off rows with the specification's
+       fixed 8.4 mW of macro power
+     - ``runs/r28-power.rst``
+
+What is open
+------------
+
+* The ECO layout of r34 fails the sign-off equivalence, RTL and gate-level checks: the ECO's search saw no good
+  buffer hit with a free promotion slot, so it left the slots' valid, written and age bits on the ungated request,
+  and the netlist still promotes with the bit at 0 (review row E3). The committed search proves the points near
+  the change and passed equiv and rtl in partial runs on the base and on another draw, but no whole run has been
+  made on it.
+* One patch gate drives 11 clock-gate enables across the array with no buffer, which breaks the slew limit.
+* A patch input on ``slot_valid_q[0]`` runs to a far spare group, and sign-off setup fell from +150.5 to +110.7 ps.
+* On two of three other draws the ECO stopped when it traced the scan chains again, so the metal ECO stage has no
+  stage margin and the stage-margin check of the ECO layout fails.
+* DRC of the windows that hold rerouted nets, views of the ECO layout in ``views/``, ``runs/signoff.csv`` for the
+  ECO layout and the release run from a clean checkout wait for a layout that passes.
+* Software written for release 1.1 turns promotion off with every CTRL write (review row E2), and power with the bit
+  at 0 is not measured (E10).
+
+``signoff/pending`` lists each failing check with its figure.
+
 Release 1.1
 ===========
 

@@ -9,13 +9,14 @@ CHECK_THREADS ?= 4
 CHECK_SIM ?= bash tools/sim.sh
 CHECK_SETUP ?= build/stlb/setup
 CHECK_SDC ?= constraints/stlb.sdc
-FINAL_DIR ?= build/stlb/final
+FINAL_DIR ?= build/stlb_1_2/final
 CHECK_NETLIST ?= $(FINAL_DIR)/stlb.v
 CHECK_DB ?= $(FINAL_DIR)/stlb.odb
 CHECK_SPEF_SS ?= $(FINAL_DIR)/stlb.spef
 CHECK_SPEF_TT ?= $(FINAL_DIR)/stlb.spef
-CHAIN_REPORT ?= build/stlb/place/chains.rpt
+CHAIN_REPORT ?= $(FINAL_DIR)/chains.rpt
 STAGE_ROOT ?= build/stlb
+RELEASE_LAYOUT ?= build/stlb_1_2
 MARGINS ?= scripts/stage_margins.csv
 SIGNOFF_REPORT ?= build/signoff/stlb/report.json
 ESTIMATE ?= placement
@@ -23,7 +24,7 @@ CELL_DIR ?= $(CHECK_DIR)/cells
 KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # Bench files and runs from the design description
-DESIGN_JSON ?= design.json
+DESIGN_JSON ?= eco/design.json
 design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
 BENCH_TOP := $(call design_field,d["bench"]["top"])
 BENCH_FILES := $(call design_field," ".join(d["bench"]["files"]))
@@ -32,7 +33,7 @@ BENCH_DEFINES := $(call design_field," ".join("+define+" + name for name in d["b
 IDLE_ARGS := $(call design_field,next(a for a in d["bench"]["plusargs"] if "+test=idle" in a.split())) $(BENCH_PERIOD) $(BENCH_DEFINES)
 WORKLOAD_ARGS := $(call design_field,next(a for a in d["bench"]["plusargs"] if "+test=workload" in a.split())) $(BENCH_PERIOD) $(BENCH_DEFINES)
 
-check_env = SETUP_DIR=$(CHECK_SETUP) SDC_FILE=$(CHECK_SDC) THREADS=$(CHECK_THREADS) CHECK_DIR=$(CHECK_DIR) \
+check_env = DESIGN_JSON=$(DESIGN_JSON) SETUP_DIR=$(CHECK_SETUP) SDC_FILE=$(CHECK_SDC) THREADS=$(CHECK_THREADS) CHECK_DIR=$(CHECK_DIR) \
   CELL_DIR=$(CELL_DIR) SIM="$(CHECK_SIM) --threads $(CHECK_THREADS)" LAYOUT="$(LAYOUT)"
 
 # Run one check, showing its progress and failing on a crash or a missing verdict
@@ -91,7 +92,8 @@ MARGIN_RUNS ?= scripts/stage_margin_runs.csv
 
 check-stage-margin:
 	$(call run_check,stage_margin,python3 scripts/stage_margin.py check --margins $(MARGINS) --runs $(MARGIN_RUNS) \
-	  --layout $(STAGE_ROOT) --signoff-report $(SIGNOFF_REPORT) --out $(CHECK_DIR)/stage_margin/result.csv)
+	  --layout $(STAGE_ROOT) $(if $(RELEASE_LAYOUT),--release-layout $(RELEASE_LAYOUT)) --signoff-report $(SIGNOFF_REPORT) \
+	  --out $(CHECK_DIR)/stage_margin/result.csv)
 
 calibrate-stage-margin:
 	$(call run_check,stage_margin,python3 scripts/stage_margin.py calibrate \
@@ -118,7 +120,7 @@ check-cases: $(CELL_DIR)/stamp
 	@$(call expect_failure,check-power,power_ratio,CHECK_SPEF_TT=tests/cases/power_ratio_truncated.spef)
 	@$(call expect_failure,check-correlation,correlation,CHECK_SPEF_SS=tests/cases/correlation_truncated.spef)
 	@$(call expect_failure,check-stage-margin,stage_margin,MARGINS=tests/cases/stage_margin/margins.csv \
-	  MARGIN_RUNS=tests/cases/stage_margin/runs.csv STAGE_ROOT=tests/cases/stage_margin/layout \
+	  MARGIN_RUNS=tests/cases/stage_margin/runs.csv STAGE_ROOT=tests/cases/stage_margin/layout RELEASE_LAYOUT= \
 	  SIGNOFF_REPORT=tests/cases/stage_margin/report.json)
 	@$(MAKE) --no-print-directory check-outline-bad check-views-bad
 	@echo "cases: every check failed on its bad input: PASS"
@@ -171,3 +173,11 @@ power-groups:
 .PHONY: promote-mutants
 promote-mutants: eco-rtl
 	$(call run_check,promote_mutants,$(check_env) bash tests/mutants/promote_mutants.sh)
+
+# Base layers of the release against the base
+# A metal-only ECO may redraw M1 to M9 and the vias above M1, and nothing below.
+BASE_GDS ?= build/stlb/final/stlb.gds
+.PHONY: check-base-layers
+check-base-layers:
+	$(call run_check,base_layers,$(PYTHON_EXE) scripts/base_layers.py --base $(BASE_GDS) --changed $(FINAL_DIR)/stlb.gds \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp)

@@ -11,7 +11,7 @@ mkdir -p "$out_dir"
 if [[ -n "${XPROP_RTL:-}" ]]; then
   rtl_files=($XPROP_RTL)
 else
-  rtl_files=($(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+  rtl_files=($(python3 -c 'import json; print(" ".join(json.load(open("'"${DESIGN_JSON:-design.json}"'"))["files"]))'))
 fi
 model_files=(models/*.v)
 cell_files=("$kit_cells"/asap7sc7p5t_*_RVT_TT_*.v)

@@ -1,105 +1,31 @@
-include = "signoff/stlb.limits.toml"
-design = "design.json"
+include = ["signoff/stlb.limits.toml", "signoff/stlb_common.toml"]
+design = "eco/design.json"
 
-# layout folder, another draw with -D layout=FOLDER
+# base layout and its metal ECO, other draws with -D layout=FOLDER -D release=FOLDER
+# The release 1.2 netlist is synthesized once for every draw.
 [vars]
 layout = "build/stlb"
+release = "build/stlb_1_2"
 
 [files]
-synth = "$layout/synth/stlb.v"
-def = "$layout/final/stlb.def"
-gds = "$layout/final/stlb.gds"
+synth = "build/eco_synth/synth/stlb.v"
+def = "$release/final/stlb.def"
+gds = "$release/final/stlb.gds"
 
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/stlb.sdc"]
-vars = { STLB_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/stlb.sdc"]
-vars = { STLB_MODE = "shift" }
-
-# macros with own behavioural models
-[[macro]]
-name = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["models/fakeram7_64x256.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["models/fakeram_256x64.v"]
-
-# scan ports in functional mode
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-
-# every port in shift mode
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-
-# drivers and loads of every port
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-# scan is added in the layout
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops and chains are added after the floorplan"
-
-# APB handshake levels
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.req_q", "u_apb.ack_q"]
-reason = "four-phase request and acknowledge levels of the APB bridge"
-
-# APB data held while its level is up
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.hold_write_q", "u_apb.hold_address_q", "u_apb.hold_write_data_q", "u_apb.err_q", "u_apb.rdata_q"]
-reason = "address, data and direction are held stable while the request or acknowledge level that qualifies them is high"
-
-# resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in scan mode the raw resets replace the synchronizer outputs so that capture patterns can assert them; they are held inactive while shifting"
-
-# reserved walker response bits
-[[allow]]
-what = "unread_input"
-names = ["ptw_rsp_data"]
-reason = "bits 39 to 0 of the walk response are reserved and ignored, as the interface specifies"
+# release 1.2 in metal alone
+[frozen]
+start = "$layout/final/stlb.def"
+keep = ["base_layers", "pins", "outline"]
+reason = "release 1.2 is a metal-only ECO on the spare cells of the release 1.1 base layout"
 
 # committed hand-off views against the ones just built
 [[rebuilt]]
 committed = "views/stlb.lef"
-built = "$layout/handoff/stlb.lef"
+built = "$release/handoff/stlb.lef"
 
 [[rebuilt]]
 committed = "views/stlb_*.lib"
-built = "$layout/handoff/stlb_*.lib"
+built = "$release/handoff/stlb_*.lib"
 
 # directed cases for the clock gates, macro reads, valid bits and replacement of release 1.1
 [[extra_bench]]
@@ -119,37 +45,39 @@ max = 9.79
 # Each check runs on one thread, the share that the sign-off command gives a fault.
 [[fault]]
 name = "scan_enable_tied_low"
-build = "python3 tests/faults/tie_pin.py --netlist build/stlb/final/stlb.v --cell 'SDF*' --pin SE --value 0"
+build = "python3 tests/faults/tie_pin.py --netlist build/stlb_1_2/final/stlb.v --cell 'SDF*' --pin SE --value 0"
 command = "make check-scan-shift CHECK_THREADS=1"
 says = "8 of 9 chains shift correctly"
-needs = ["build/stlb/final/stlb.v"]
+needs = ["build/stlb_1_2/final/stlb.v"]
 
+# The release 1.2 sources are a patched copy, so the copy is made again from the faulty RTL.
 [[fault]]
 patch = "tests/faults/port_count_unreset.patch"
+build = "make eco-rtl"
 command = "make check-xprop CHECK_THREADS=1"
 says = "control output l1i_req_ready unknown"
 
 [[fault]]
 name = "slvt_heavy_netlist"
-build = "cp tests/cases/slvt_heavy.v build/stlb/final/stlb.v"
+build = "cp tests/cases/slvt_heavy.v build/stlb_1_2/final/stlb.v"
 command = "make check-slvt CHECK_THREADS=1"
 says = "against a limit of 25.0%: FAIL"
-needs = ["build/stlb/final/stlb.v"]
+needs = ["build/stlb_1_2/final/stlb.v"]
 
 [[fault]]
 name = "root_clock_gate_open"
-build = "python3 tests/faults/tie_pin.py --netlist build/stlb/final/stlb.v --instance u_cg_root/u_icg --pin ENA --value 1"
+build = "python3 tests/faults/tie_pin.py --netlist build/stlb_1_2/final/stlb.v --instance u_cg_root/u_icg --pin ENA --value 1"
 command = "make check-power CHECK_THREADS=1"
 says = "of full load (limit 15.0%): FAIL"
-needs = ["build/stlb/final/stlb.v", "build/stlb/final/stlb.spef"]
+needs = ["build/stlb_1_2/final/stlb.v", "build/stlb_1_2/final/stlb.spef"]
 release = true
 
 [[fault]]
 name = "spef_capacitance_unit"
-build = 'sed -i "s/^\*C_UNIT 1 PF$/*C_UNIT 10 PF/" build/stlb/final/stlb.spef && grep -q "^\*C_UNIT 10 PF$" build/stlb/final/stlb.spef'
+build = 'sed -i "s/^\*C_UNIT 1 PF$/*C_UNIT 10 PF/" build/stlb_1_2/final/stlb.spef && grep -q "^\*C_UNIT 10 PF$" build/stlb_1_2/final/stlb.spef'
 command = "make check-correlation CHECK_THREADS=1"
 says = "(limit 95.0%): FAIL"
-needs = ["build/stlb/final/stlb.odb", "build/stlb/final/stlb.spef"]
+needs = ["build/stlb_1_2/final/stlb.odb", "build/stlb_1_2/final/stlb.spef"]
 
 # The stage-margin check reads the report of a whole sign-off run, which the run
 # that plants this fault is still writing, so the fault drifts the tree stage of
@@ -157,7 +85,7 @@ needs = ["build/stlb/final/stlb.odb", "build/stlb/final/stlb.spef"]
 [[fault]]
 name = "clock_tree_wns_drift"
 build = 'sed -i -E "s/setup_wns_ps -?[0-9.]+/setup_wns_ps 250.0/" tests/cases/stage_margin/layout/cts/summary.rpt'
-command = "make check-stage-margin MARGINS=tests/cases/stage_margin/margins.csv MARGIN_RUNS=tests/cases/stage_margin/good_runs.csv STAGE_ROOT=tests/cases/stage_margin/layout SIGNOFF_REPORT=tests/cases/stage_margin/report.json"
+command = "make check-stage-margin MARGINS=tests/cases/stage_margin/margins.csv MARGIN_RUNS=tests/cases/stage_margin/good_runs.csv STAGE_ROOT=tests/cases/stage_margin/layout RELEASE_LAYOUT= SIGNOFF_REPORT=tests/cases/stage_margin/report.json"
 says = "(limit 25.0): FAIL"
 
 # The copy lacks the earlier stage databases, so make is kept from remaking the
@@ -174,11 +102,18 @@ name = "outline_stale_table"
 build = "cp tests/cases/outline/outline.rst doc/outline.rst"
 command = "make check-outline"
 says = "doc/outline.rst differs from"
-needs = ["build/stlb/final/stlb.def"]
+needs = ["build/stlb_1_2/final/stlb.def"]
 
 [[fault]]
 name = "views_damaged"
 build = "python3 tests/cases/views/damage.py --views views --out build/checks/views_damaged && cp build/checks/views_damaged/stlb.lef build/checks/views_damaged/stlb_*.lib views/"
 command = "make check-views VIEW_THREADS=1"
 says = "views: 2 faults within a tolerance of 3 ps: FAIL"
-needs = ["build/stlb/final/stlb.odb", "build/stlb/final/stlb.spef", "build/stlb/final/stlb.def"]
+needs = ["build/stlb_1_2/final/stlb.odb", "build/stlb_1_2/final/stlb.spef", "build/stlb_1_2/final/stlb.def"]
+
+[[fault]]
+name = "base_layer_moved"
+build = "$PYTHON_EXE tests/faults/move_cell.py --gds build/stlb_1_2/final/stlb.gds"
+command = "make check-base-layers"
+says = "base layers differ: FAIL"
+needs = ["build/stlb_1_2/final/stlb.gds", "build/stlb/final/stlb.gds"]
