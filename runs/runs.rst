@@ -60,6 +60,14 @@ r28   83f6de5 sign-off     +153.5 ps    0         +16.5 ps 0         0     7,996
                                                                                       every own check
 r29   d1870de release      +153.5 ps    0         +16.5 ps 0         0     7,996      SIGNOFF PASS,
                                                                                       release bars
+r31   1292074 slack, 3     +145.6 to    0         +14.6 to 0         n/a   8,105 to   spread 16 ps,
+              base draws   +150.4 ps              +19.9 ps                 8,170      margins set
+r32   1292074 sign-off     +150.5 ps    0         +18.4 ps 0         0     8,224      SIGNOFF PASS,
+              (base)                                                                  base
+r33   549cb86 function     n/a          n/a       n/a      n/a       n/a   n/a        bench passes on
+                                                                                      1.1 and 1.2
+r34   n/a     sign-off     +110.7 ps    0         +18.4 ps 0         0     8,224      SIGNOFF FAIL,
+              (metal ECO)                                                             patch incomplete
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
@@ -79,3 +87,8 @@ is the routed block of r28 (``make runs/layout.png``), and ``floorplan.png`` the
 and regions (``make runs/floorplan.png``).
 
 The r03 layout used the eight-row via stacks of the power grid before they were committed in ``c48c7ec``.
+
+Release 1.2 runs have the records ``r31-base-draws.rst``, ``r32-base.rst`` (with the picture of the spares,
+``r32-spares.png``), ``r33-bench.rst`` and ``r34-metal-eco.rst`` (with the picture of the patch, ``r34-eco.png``).
+r34 ran on an uncommitted state of the ECO scripts, which were committed after it with changes, and its cell area is
+the base's because the ECO adds no cell.
