@@ -204,8 +204,16 @@ layout: report image gds final-image
 # hand-off views read the ECO's layout and the release 1.2 sources by default.
 signoff: layout metal-eco handoff
 	signoff run signoff/stlb.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); status=$$?; \
-	$(MAKE) checks check-plan check-outline check-views check-base-layers; checks=$$?; \
+	$(MAKE) base-slack && $(MAKE) checks check-plan check-outline check-views check-base-layers; checks=$$?; \
 	exit $$(( status || checks ))
+
+# Setup slack of the base alone
+# The stage-margin check judges the base flow's stages against the base's own
+# sign-off slack, and only the ECO stage against the release.
+BASE_SLACK_OUT := build/signoff/stlb_base_slack
+.PHONY: base-slack
+base-slack: layout
+	signoff run signoff/stlb_base.toml --only slack --out $(BASE_SLACK_OUT)
 
 # Sign-off of the base layout
 # The base is release 1.1 with the spare cells, judged with the bench of release

@@ -1021,9 +1021,14 @@ its own extraction. The estimates are set so that a stage's WNS foretells the si
 
 The margin of each stage is the mean of its error (stage WNS less sign-off WNS) over three layouts of other placer
 seeds, and ``make check-stage-margin`` requires every stage of the final layout to land within 25 ps of the sign-off
-WNS after its margin. The tables below are generated from the final run. With the targets of release 1.0 the
-placement stage of release 1.1 missed that limit by 0.5 ps (``runs/r22-stage-margins.rst``); with the targets above,
-the margins come from seeds 2 to 4 of r27 and every stage lands within the limit.
+WNS after its margin. With the targets of release 1.0 the placement stage of release 1.1 missed that limit by 0.5 ps
+(``runs/r22-stage-margins.rst``). With the targets above, every stage lands within it.
+
+Release 1.2 has two flows, the base flow and the metal ECO on it. The base flow's stages are judged against the
+sign-off WNS of the base (``make base-slack``), which they build, and the metal ECO stage against the sign-off WNS of
+the ECO layout. The base's stages cannot foretell an ECO that is made after it. The margins come from seeds 2 to 4
+of r31, each with the same scripted ECO applied (``runs/r35-metal-eco.rst``). The tables below are generated from
+the final run.
 
 .. include:: flow_tables.rst
 

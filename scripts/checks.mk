@@ -19,6 +19,7 @@ STAGE_ROOT ?= build/stlb
 RELEASE_LAYOUT ?= build/stlb_1_2
 MARGINS ?= scripts/stage_margins.csv
 SIGNOFF_REPORT ?= build/signoff/stlb/report.json
+BASE_SIGNOFF_REPORT ?= build/signoff/stlb_base_slack/report.json
 ESTIMATE ?= placement
 CELL_DIR ?= $(CHECK_DIR)/cells
 KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -92,7 +93,8 @@ MARGIN_RUNS ?= scripts/stage_margin_runs.csv
 
 check-stage-margin:
 	$(call run_check,stage_margin,python3 scripts/stage_margin.py check --margins $(MARGINS) --runs $(MARGIN_RUNS) \
-	  --layout $(STAGE_ROOT) $(if $(RELEASE_LAYOUT),--release-layout $(RELEASE_LAYOUT)) --signoff-report $(SIGNOFF_REPORT) \
+	  --layout $(STAGE_ROOT) $(if $(RELEASE_LAYOUT),--release-layout $(RELEASE_LAYOUT) --base-report $(BASE_SIGNOFF_REPORT)) \
+	  --signoff-report $(SIGNOFF_REPORT) \
 	  --out $(CHECK_DIR)/stage_margin/result.csv)
 
 calibrate-stage-margin:

@@ -69,9 +69,13 @@ def main():
         ["Share within 60 ps", f"{figures['within_60ps_pct']}%"],
         ["Largest difference", f"{figures['worst_difference_ps']} ps"],
     ])
+    metal_eco = any(row["stage"] == "metal_eco" for row in stages)
     lines += [
         "",
         f"Stage setup WNS at SS of run {args.run} against its sign-off WNS. The margins come from runs "
+        f"{', '.join(runs)}, none of them this layout:" if not metal_eco else
+        f"Stage setup WNS at SS of run {args.run}. The base flow's stages are judged against the base's own "
+        f"sign-off WNS, and the metal ECO stage against that of the ECO layout. The margins come from runs "
         f"{', '.join(runs)}, none of them this layout:",
         "",
     ]
