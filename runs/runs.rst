@@ -68,6 +68,8 @@ r33   549cb86 function     n/a          n/a       n/a      n/a       n/a   n/a  
                                                                                       1.1 and 1.2
 r34   n/a     sign-off     +110.7 ps    0         +18.4 ps 0         0     8,224      SIGNOFF FAIL,
               (metal ECO)                                                             patch incomplete
+r35   a8f2cbf sign-off     +136.1 ps    0         +18.4 ps 0         0     8,224      SIGNOFF PASS,
+              (metal ECO)                                                             every own check
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
@@ -91,4 +93,5 @@ The r03 layout used the eight-row via stacks of the power grid before they were 
 Release 1.2 runs have the records ``r31-base-draws.rst``, ``r32-base.rst`` (with the picture of the spares,
 ``r32-spares.png``), ``r33-bench.rst`` and ``r34-metal-eco.rst`` (with the picture of the patch, ``r34-eco.png``).
 r34 ran on an uncommitted state of the ECO scripts, which were committed after it with changes, and its cell area is
-the base's because the ECO adds no cell.
+the base's because the ECO adds no cell. ``r35-metal-eco.rst`` records the committed ECO, its sign-off and its three
+draws, with the picture ``r35-eco.png``.
