@@ -1012,3 +1012,5 @@ Lines 3492 to 3495. The gate run starts with the main-array set cases and then r
    +        test_gate();
    +      end
 
+A later change of ``tb/stlb_tb.sv``, the plusarg ``+promote_en`` of the workload test, is listed in
+``runs/r37-promote-off-power.rst``.

@@ -183,3 +183,12 @@ BASE_GDS ?= build/stlb/final/stlb.gds
 check-base-layers:
 	$(call run_check,base_layers,$(PYTHON_EXE) scripts/base_layers.py --base $(BASE_GDS) --changed $(FINAL_DIR)/stlb.gds \
 	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp)
+
+# Power with PROMOTE_EN at 0
+# The release configuration with +promote_en=0 on its workload run, on the release
+# layout, then the macro accesses and counted events of that run.
+PROMOTE_OFF_OUT := build/signoff/promote_off
+.PHONY: power-promote-off
+power-promote-off:
+	signoff run signoff/stlb_promote_off.toml --only power -j 4 --out $(PROMOTE_OFF_OUT)
+	python3 scripts/power_events.py --run $(PROMOTE_OFF_OUT) --config signoff/stlb.toml

@@ -154,6 +154,7 @@ module stlb_tb;
   bit checking = 0;
   bit trace = 0;
   bit keep_going = 0;
+  int promote_en = 1;
   longint apb_start_cycle = 0;
   real reset_fall_time = 0.0;
 
@@ -1273,6 +1274,12 @@ module stlb_tb;
     longint cycles;
     real start_ns;
     real end_ns;
+
+    // clear PROMOTE_EN with +promote_en=0
+    if (promote_en == 0) begin
+      apb_write(REG_CTRL, shadow_ctrl & ~CTRL_PROMOTE_EN);
+      $display("[%0t] PROMOTE_EN cleared, CTRL %h", $realtime, shadow_ctrl);
+    end
 
     // warm the working set
     warm_up(256, 384);
@@ -3483,6 +3490,7 @@ module stlb_tb;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     keep_going = $test$plusargs("keep_going");
+    void'($value$plusargs("promote_en=%d", promote_en));
     start_bench();
     case (test_name)
       "workload": test_workload();
