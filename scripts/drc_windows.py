@@ -264,6 +264,28 @@ def read_run(folder, grid, partial):
     return run
 
 
+# Read a list of windows, one column,row a line
+def read_windows(path, grid):
+    windows = set()
+    try:
+        text = path.read_text()
+    except OSError as error:
+        raise InputError(f"{path}: {error}")
+    for number, line in enumerate(text.splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        match = re.fullmatch(r"\s*(\d+)\s*,\s*(\d+)\s*", line)
+        if not match:
+            raise InputError(f"{path}:{number}: cannot read '{line}' as column,row")
+        window = (int(match.group(1)), int(match.group(2)))
+        if window[0] >= grid.columns or window[1] >= grid.rows:
+            raise InputError(f"{path}:{number}: window {line.strip()} lies outside the {grid.columns} x {grid.rows} grid")
+        windows.add(window)
+    if not windows:
+        raise InputError(f"{path}: no windows")
+    return windows
+
+
 # Choose runs that add the most new windows first
 def greedy_cover(runs):
     left = set().union(*(run["windows"] for run in runs))
@@ -297,6 +319,7 @@ def main():
     parser.add_argument("--greedy", action="store_true", help="list the runs that cover the drawn windows, best first")
     parser.add_argument("--out", type=Path, help="write the tables to this file too")
     parser.add_argument("--csv", type=Path, help="write each run's windows to this file")
+    parser.add_argument("--windows", type=Path, help="report which of these windows (column,row a line) were checked")
     args = parser.parse_args()
 
     # Read the die and the runs
@@ -304,6 +327,7 @@ def main():
         grid = Grid(read_die(args.def_file), args.pitch)
         print(f"die: {grid.columns} x {grid.rows} = {grid.count()} windows of "
               f"{grid.width:.4f} x {grid.height:.4f} um", flush=True)
+        wanted = read_windows(args.windows, grid) if args.windows else None
         runs = [read_run(folder, grid, args.partial) for folder in args.folders]
     except InputError as error:
         print(f"drc_windows: FAIL: {error}", file=sys.stderr)
@@ -363,6 +387,18 @@ def main():
             lines.extend(f"  {grid.label(window)}" for window in sorted(drawn[layout] - checked[layout]))
         lines.append(f"never checked: {len(everything - checked[layout])}")
         lines.extend(f"  {grid.label(window)}" for window in sorted(everything - checked[layout]))
+
+    # Compare the listed windows with those checked
+    if wanted is not None:
+        for layout in layouts:
+            lines.append("")
+            lines.append(f"layout {layout}: listed windows checked: {len(wanted & checked[layout])} of {len(wanted)}")
+            for window in sorted(wanted & checked[layout]):
+                names = [run["folder"].name for run in runs
+                         if run["layout"] == layout and run["report"] is not None and window in run["windows"]]
+                lines.append(f"  {grid.label(window)} by {' '.join(names)}")
+            lines.append(f"listed windows unchecked: {len(wanted - checked[layout])}")
+            lines.extend(f"  {grid.label(window)}" for window in sorted(wanted - checked[layout]))
 
     # Order the runs of each layout by the windows they add
     if args.greedy:
