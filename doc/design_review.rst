@@ -243,9 +243,11 @@ the documents and timed a clock leaf of the r28 layout with added load.
        The ECO's simulation may then take the gated promotion request for the ungated one and leave the gating out.
      - medium
      - The ECO stage justifies rare values of the changed region before it compares, and sign-off proves every point.
-     - Sign-off ``equiv``, ``rtl`` and ``gatesim`` of the ECO layout (r34)
-     - Fail. The stage moved only the enables of the slot clock gates. The slot valid, written and age bits still
-       take the ungated request, so 136 registers differ and the netlist promotes with the bit at 0.
+     - Sign-off ``equiv``, ``rtl`` and ``gatesim`` of the ECO layout (r34, r35)
+     - Pass at r35. At r34 the stage moved only the enables of the slot clock gates, 136 registers differed and the
+       netlist promoted with the bit at 0. The committed stage proves the 4,460 points near the change and feeds
+       each counterexample back as a pattern, and at r35 its third round found no difference. Sign-off proved every
+       point, and the gate-level runs passed.
    * - E4
      - With the bit at 0, a port that alternates between two pages of the buffer trains the predictor on every
        hit, and it can send prefetch walks for pages that the buffer holds, whose fills are dropped.
@@ -260,15 +262,16 @@ the documents and timed a clock leaf of the r28 layout with added load.
      - ``make check-base-layers`` compares every GDS layer of the ECO with the base GDS and fails on a base layer
        that differs. A fault that moves one cell must make it fail.
      - ``make signoff``, fault ``base_layer_moved``
-     - See r34
+     - Pass. The check found every layer below M1 unchanged at r34 and r35, and the faults check saw it fail on
+       the moved cell (r35, 9 of 9 faults).
    * - E6
      - A flip-flop added on a clock leaf lowers hold on the leaf's other sinks by about 0.7 ps per fF, and no later
        step repairs hold.
      - medium
      - The new flip-flop joins the nearest leaf of its register group's clock. The ECO stage times both modes at FF
        after the reroute.
-     - ECO report and sign-off slack (r34)
-     - Pass. Hold stays at 19.8 ps at FF in both modes.
+     - ECO report and sign-off slack (r34, r35)
+     - Pass. Hold stays at 19.8 ps at FF in both modes in the flow, and at 18.4 ps at sign-off, as on the base.
    * - E7
      - The duplicate rule for training read differently in two sections for three hits in a row.
      - low
@@ -279,8 +282,8 @@ the documents and timed a clock leaf of the r28 layout with added load.
      - A new flip-flop left out of the scan chains leaves the change untested by scan.
      - low
      - The ECO stitches it into the nearest chain in metal.
-     - Scan shift simulation of the ECO layout (r34)
-     - See r34
+     - Scan shift simulation of the ECO layout (r34, r35)
+     - Pass. The flop joins chain 3 (1,063 flops), and all nine chains shift correctly.
    * - E9
      - ``dont_touch`` on spares and clock gates blocks the pin changes of an ECO.
      - low
@@ -292,5 +295,7 @@ the documents and timed a clock leaf of the r28 layout with added load.
        covers.
      - low
      - None. The power figures hold for the reset value.
-     - Not run
-     - Open
+     - Power check with the bit cleared after reset (r37)
+     - Open. Standard-cell power is 7.525 mW with the bit at 0 against 7.617 mW at 1, but the workload makes 40
+       fills and never fills the buffer, so no lookup reads both banks, and the macro views charge no energy by
+       read.

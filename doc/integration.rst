@@ -86,14 +86,14 @@ The supply pins are the block's own VDD and VSS straps on M9, 1.6 um wide with a
 power over the whole block, so your power grid should connect to the M9 straps where it crosses them.
 
 The block is sized for a static drop of 2% on each rail (14 mV at 0.70 V), measured from its M9 pins at the workload's
-power. The sign-off check of the released layout (run r28) read 1.27% on VDD and 1.51% on VSS. Drops add, so
+power. The sign-off check of the released layout (run r35) read 1.27% on VDD and 1.60% on VSS. Drops add, so
 your chip grid must keep its own drop to the block's pins within the die budget less the block's own figure, and at
 least within the die budget less 2%.
 
 Power
 =====
 
-The own power check of run r28 (``make checks``) simulated the routed netlist with its parasitics at TT and 1.25 ns:
+The own power check of run r35 (``make checks``) simulated the routed netlist with its parasitics at TT and 1.25 ns:
 
 .. list-table::
    :header-rows: 1
@@ -103,10 +103,10 @@ The own power check of run r28 (``make checks``) simulated the routed netlist wi
      - Standard cells
      - SRAM macros
    * - Workload, both L1 ports every cycle
-     - 8.17 mW
+     - 8.55 mW
      - 16.19 mW
    * - Idle, ``clk`` running
-     - 0.71 mW (8.7% of full load)
+     - 0.73 mW (8.5% of full load)
      - 0.90 mW
 
 The macro figures come from the SRAMs' typical-only views and are estimates.
@@ -129,15 +129,15 @@ Clocks
      - APB clock, asynchronous to ``clk``
 
 The SDC budgets each port from the mean clock arrival at the port registers, so the latency of the block's clock tree
-is yours to balance at the chip level. On the released layout (run r28) that mean was 363.3 ps at SS and 214.0 ps at
+is yours to balance at the chip level. On the released layout (run r35) that mean was 382.2 ps at SS and 224.3 ps at
 FF, timed with the sign-off parasitics by ``make port-margins``, and the sign-off clock check read a port skew of
-27.7 ps against its 62.5 ps limit. In scan shift both clocks run at 10 ns.
+21.6 ps against its 62.5 ps limit. In scan shift both clocks run at 10 ns.
 
 Port timing
 ===========
 
 The outside share of each path is the budget below, counted from the mean clock arrival at the port registers. The
-block keeps the rest of the period, and the table gives what it left on the released layout (run r28) at the worst
+block keeps the rest of the period, and the table gives what it left on the released layout (run r35) at the worst
 port of each group, setup at SS and hold at FF with the sign-off parasitics.
 
 .. list-table::
@@ -150,28 +150,28 @@ port of each group, setup at SS and hold at FF with the sign-off parasitics.
      - Hold left (ps)
    * - L1 inputs
      - 500 ps of 1,250 ps before the block
-     - 222.7
-     - 32.9
+     - 239.5
+     - 34.2
    * - L1 outputs
      - 500 ps of 1,250 ps after the block
-     - 260.9
-     - 24.7
+     - 215.1
+     - 34.7
    * - Walker inputs
      - 625 ps of 1,250 ps before the block
-     - 148.6
-     - 37.3
+     - 156.6
+     - 32.5
    * - Walker outputs
      - 625 ps of 1,250 ps after the block
-     - 193.7
-     - 24.5
+     - 182.5
+     - 31.4
    * - APB inputs
      - 5 ns of 10 ns before the block
-     - 4,363.6
-     - 24.4
+     - 4,362.2
+     - 25.5
    * - APB outputs
      - 5 ns of 10 ns after the block
-     - 4,462.6
-     - 58.4
+     - 4,458.0
+     - 57.7
 
 Hold at the ports is counted with a minimum outside delay of 0 and 8 ps of hold uncertainty. The sign-off command's
 notes report hold 4 to 6 ps worse inside a chip top than in the block alone (not measured here), which these figures

@@ -117,92 +117,30 @@ of them, since every spare gate is of the weakest size. The touched nets lose th
 ``flow/finish.tcl`` does, without a new fill. After the stage, the patch finder simulates the written netlist
 against the release 1.2 netlist on every compare point and proves the points near the change once more.
 
-Results on the development base
-===============================
+Results
+=======
 
-The base was the spare-cell layout of release 1.1 (24 groups, 456 free spares). A second placement draw
-(``PLACE_SEED=2``) was patched with the same commands.
+On the base of r32, ``make metal-eco`` takes about two minutes at four threads: 90 s to find, map and prove the
+patch in three rounds, 15 s for the layout stage, 20 s for the check of the written netlist, and then the GDS and the
+picture. The written DEF is the same, byte for byte, on a second run. The whole sign-off of that layout (r35) passed
+with every own check.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 15 15 15 15
+=============================  ==========  ==========  ==========  ==========
+Figure                         Base r32    Seed 2      Seed 3      Seed 4
+=============================  ==========  ==========  ==========  ==========
+Nets rerouted                  54          56          58          58
+Setup at the ECO stage (ps)    121.2       111.3       110.1       9.2
+Setup at sign-off (ps)         136.1       126.2       118.1       34.6
+Setup lost to the ECO (ps)     14.4        24.2        27.5        112.2
+=============================  ==========  ==========  ==========  ==========
 
-   * - Figure
-     - Base
-     - ECO
-     - Draw 2
-     - ECO
-   * - Setup WNS at SS (ps)
-     - 134.2
-     - 121.2
-     - 140.7
-     - 111.3
-   * - Hold WNS at FF (ps)
-     - 19.8
-     - 19.8
-     - 18.6
-     - 18.6
-   * - Routing and antenna violations
-     - 0
-     - 0
-     - 0
-     - 0
-   * - Spares used
-     -
-     - 22
-     -
-     - 22
-   * - Nets rerouted
-     -
-     - 54
-     -
-     - 56
+Each draw used 22 spares, chosen by query from its own placement (``runs/r35-metal-eco.rst``).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+Limitations
+===========
 
-   * - Patch
-     - Cells
-   * - ``promote_enable_q``
-     - ``SDFHx1``, stitched into chain 3 (1,063 flops), with its next state from the spare gates
-   * - Promotion request
-     - Gated for the clock-gate enables of both slots and for the valid, written and age bits of slot 0; two
-       ``BUFx4`` drive the 11 enables of each slot
-   * - ``CTRL`` read-back
-     - ``OAI21x1`` and ``INVx1`` in front of one gate of the read-data path
-
-The finder took three rounds on both draws, 19 gates of ``AOI21x1``, ``INVx1``, ``NAND2x1``, ``NOR2x1`` and
-``OAI21x1``, and proved 4,460 and 7,610 compare points near the change.
-
-Sign-off
-========
-
-Both ECO layouts were judged with a configuration that copies ``signoff/stlb.toml`` with
-``design = "eco/design.json"``, the release 1.2 netlist as ``files.synth``, the ECO folder as the layout and
-the ``[frozen]`` table above. The run was ``--only equiv,rtl,frozen,slack,routing,antenna,structure``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Check
-     - Development base
-     - Draw 2
-   * - equiv, rtl, frozen, slack, routing, structure
-     - PASS
-     - PASS
-   * - antenna
-     - N/A (no kit rules)
-     - N/A (no kit rules)
-   * - Setup and hold slack (ns)
-     - 0.136, 0.018
-     - 0.126, 0.015
-   * - Run time
-     - 4 min
-     - 4.4 min
-
-On the development base, ``make metal-eco`` took 2 minutes from the release 1.2 netlist: 91 s to find, map and
-prove the patch in three rounds, 15 s for the layout stage, 20 s for the check of the written netlist, and the
-GDS and picture after. The written DEF was the same, byte for byte, on a second run. The scan chains of the ECO
-netlist shift correctly with its ``chains.rpt`` (``make check-scan-shift``).
+A patch cell takes the spare nearest the pins of its own nets, and the choice does not weigh the slack of the patch
+chain. On the seed 4 draw, one chain of four x1 gates lay in four spare groups, with slews up to 219 ps, and the ECO
+cost 112 ps of setup. Setup stayed positive on every layout tried, but a larger patch or a base with less slack can
+fail timing in metal alone, and the stage then has no fix but a different choice of spares. A spare gate is always
+of the weakest size, so a patch net with many loads needs one of the spare buffers.

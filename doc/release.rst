@@ -2,13 +2,13 @@
 Fogbow-STLB release notes
 ===========================
 
-Release 1.2 (not signed off)
-============================
+Release 1.2
+===========
 
 Release 1.2 adds CTRL[1] ``PROMOTE_EN`` (reset 1), with which software can keep buffer hits out of the main array.
 It is made as a metal-only ECO on a new base layout: the RTL of release 1.1 with 504 spare cells, placed after global
-placement. The base is signed off (run r32), and the ECO layout is not (run r34). Release 1.1 stays the signed-off
-release, and it is rebuilt from its own commit.
+placement. The base is signed off (run r32), and so is the ECO layout (run r35, and run r38 with the release bars
+from a clean checkout). Release 1.1 is rebuilt from its own commit.
 
 What changed
 ------------
@@ -28,34 +28,80 @@ What changed
    * - A spares stage after global placement: 24 groups of 21 cells, placed by bins, halos and control-cell density,
        and a base sign-off configuration ``signoff/stlb_base.toml``
      - r32
-   * - Stage margins from three draws of the base flow with spares
-     - r31
-   * - A metal ECO stage (``make metal-eco``) that finds the changed logic by simulation of both netlists, maps it
-       onto free spares, moves the loads and reroutes the touched nets, and a check that every GDS layer below M1
-       is unchanged (``make check-base-layers``)
-     - r34
+   * - A metal ECO stage (``make metal-eco``) that finds the changed logic by simulation and proof on both netlists,
+       maps it onto free spares, moves the loads, buffers wide patch nets with spare buffers and reroutes the touched
+       nets, and a check that every GDS layer below M1 is unchanged (``make check-base-layers``)
+     - r34, r35; ``doc/metal_eco.rst``
+   * - Stage margins from three draws of the base flow with spares, each with the same ECO applied. The base
+       flow's stages are judged against the base's own sign-off slack (``make base-slack``), and the metal ECO stage
+       against the ECO layout's
+     - r31, r35
+   * - DRC of the windows that hold the ECO's changes, listed from the base and ECO DEFs (``make eco-windows``)
+     - r36
+   * - Power with ``PROMOTE_EN`` at 0 on the workload (``make power-promote-off``)
+     - r37
    * - The power comparison labels what its macro rows count and adds the sign-off rows with the specification's
        fixed 8.4 mW of macro power
      - ``runs/r28-power.rst``
 
+The ECO layout's figures against its base (r32 and r35):
+
+==================================  ==========  ==========
+Figure                              Base        ECO layout
+==================================  ==========  ==========
+Setup slack at SS                   +150.5 ps   +136.1 ps
+Hold slack at FF                    +18.4 ps    +18.4 ps
+Standard-cell power                 7.615 mW    7.617 mW
+IR drop                             1.60%       1.60%
+Spares used                         0           22 of 456
+Nets rerouted                       0           54
+==================================  ==========  ==========
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What was run
+   * - r31
+     - Three draws of the base flow (placer seeds 2 to 4) and their sign-off slack, and in r35 the ECO on each
+   * - r32
+     - ``make signoff-base SIGNOFF_ARGS=--record``: SIGNOFF PASS on the base, every own check passing
+   * - r33
+     - The testbench on both releases, mutants, coverage and the hand mutants of the change
+   * - r34
+     - The first ECO stage and its sign-off: SIGNOFF FAIL, the patch incomplete (``runs/r34-metal-eco.rst``)
+   * - r35
+     - ``make signoff SIGNOFF_ARGS=--record`` on the committed ECO: SIGNOFF PASS with 31 checks, every own check
+       passing, ``runs/signoff.csv`` written and the views rebuilt
+   * - r36
+     - DRC runs with further seeds on the windows that hold the ECO's changes
+   * - r37
+     - The sign-off power check with ``PROMOTE_EN`` cleared after reset, and with it set
+   * - r38
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit ``c01d18c``
+       (``runs/r38-release.rst``)
+
 What is open
 ------------
 
-* The ECO layout of r34 fails the sign-off equivalence, RTL and gate-level checks: the ECO's search saw no good
-  buffer hit with a free promotion slot, so it left the slots' valid, written and age bits on the ungated request,
-  and the netlist still promotes with the bit at 0 (review row E3). The committed search proves the points near
-  the change and passed equiv and rtl in partial runs on the base and on another draw, but no whole run has been
-  made on it.
-* One patch gate drives 11 clock-gate enables across the array with no buffer, which breaks the slew limit.
-* A patch input on ``slot_valid_q[0]`` runs to a far spare group, and sign-off setup fell from +150.5 to +110.7 ps.
-* On two of three other draws the ECO stopped when it traced the scan chains again, so the metal ECO stage has no
-  stage margin and the stage-margin check of the ECO layout fails.
-* DRC of the windows that hold rerouted nets, views of the ECO layout in ``views/``, ``runs/signoff.csv`` for the
-  ECO layout and the release run from a clean checkout wait for a layout that passes.
-* Software written for release 1.1 turns promotion off with every CTRL write (review row E2), and power with the bit
-  at 0 is not measured (E10).
-
-``signoff/pending`` lists each failing check with its figure.
+* DRC checked 82 of the 91 windows that hold a change of the ECO, and found no marker of a judged rule (r36). The 9
+  left lie over macros and were not drawn by any of 121 seeds. The stock rules that the check does not judge include
+  spacing rules of M4, M5 and the V2 and V5 vias, and 940 of their markers touch ECO wires, so a spacing fault of the
+  ECO in those rules would not show. The whole die is not covered either (221 of 294 windows).
+* Review row E10: the workload makes 40 fills and never fills the buffer, and the macro views charge a fixed energy
+  on each clock edge, so the extra bank reads with the bit at 0 have no power figure. Standard-cell power with the
+  bit at 0 is 7.525 mW on the workload (r37).
+* Review row E2: software written for release 1.1 clears ``PROMOTE_EN`` with every CTRL write and must be changed to
+  write the bit as 1.
+* The ECO stage takes each spare by the pins of its own nets, not by the slack of the patch chain. On the seed 4
+  draw the ECO cost 112 ps of setup, against 14 to 28 ps on the others, and a larger patch could miss timing in
+  metal alone.
+* The sign-off equivalence and RTL checks compare with scan off, as in release 1.1, and the equivalence checker's
+  open cases of release 1.1 (mutant 19, the release-equivalence units) are unchanged.
 
 Release 1.1
 ===========

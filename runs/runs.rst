@@ -70,6 +70,12 @@ r34   n/a     sign-off     +110.7 ps    0         +18.4 ps 0         0     8,224
               (metal ECO)                                                             patch incomplete
 r35   a8f2cbf sign-off     +136.1 ps    0         +18.4 ps 0         0     8,224      SIGNOFF PASS,
               (metal ECO)                                                             every own check
+r36   n/a     drc, 19      n/a          n/a       n/a      n/a       0     n/a        82 of 91 ECO
+              seeds                                                                   windows checked
+r37   n/a     power,       n/a          n/a       n/a      n/a       n/a   8,224      7.525 mW with
+              bit at 0                                                                the bit at 0
+r38   c01d18c release      +136.1 ps    0         +18.4 ps 0         0     8,224      SIGNOFF PASS,
+              (metal ECO)                                                             release bars
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
@@ -94,4 +100,7 @@ Release 1.2 runs have the records ``r31-base-draws.rst``, ``r32-base.rst`` (with
 ``r32-spares.png``), ``r33-bench.rst`` and ``r34-metal-eco.rst`` (with the picture of the patch, ``r34-eco.png``).
 r34 ran on an uncommitted state of the ECO scripts, which were committed after it with changes, and its cell area is
 the base's because the ECO adds no cell. ``r35-metal-eco.rst`` records the committed ECO, its sign-off and its three
-draws, with the picture ``r35-eco.png``.
+draws, with the picture ``r35-eco.png``. ``r36-drc-windows.rst`` counts the DRC windows that hold the ECO's
+changes, and ``r37-promote-off-power.rst`` gives power with ``PROMOTE_EN`` at 0. r36 and r37 ran on the ECO layout
+of r35 with their scripts not yet committed. ``r38-release.rst`` is the release run of release 1.2 from a clean
+checkout.
