@@ -88,10 +88,10 @@ What was run
 What is open
 ------------
 
-* DRC checked 82 of the 91 windows that hold a change of the ECO, and found no marker of a judged rule (r36). The 9
-  left lie over macros and were not drawn by any of 121 seeds. The stock rules that the check does not judge include
+* DRC checked 88 of the 91 windows that hold a change of the ECO, and found no marker of a judged rule (r36). The 3
+  left (12,4, 19,3 and 19,4) lie over macros and were not drawn by any of 242 seeds. The stock rules that the check does not judge include
   spacing rules of M4, M5 and the V2 and V5 vias, and 940 of their markers touch ECO wires, so a spacing fault of the
-  ECO in those rules would not show. The whole die is not covered either (221 of 294 windows).
+  ECO in those rules would not show. The whole die is not covered either (231 of 294 windows).
 * Review row E10: the workload makes 40 fills and never fills the buffer, and the macro views charge a fixed energy
   on each clock edge, so the extra bank reads with the bit at 0 have no power figure. Standard-cell power with the
   bit at 0 is 7.525 mW on the workload (r37).

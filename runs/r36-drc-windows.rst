@@ -119,31 +119,89 @@ cannot tell a spacing fault made by the ECO from the stock markers around it.
 Windows left unchecked
 ======================
 
-Nine of the 91 windows with changes were checked by no run, because none of the 121 draws held them. Each lies
-over a macro, which has no layout in the GDS, so only the routing above it could be checked there.
+Nine of the 91 windows with changes were checked by none of the runs above, because none of the first 121 draws
+held them. Each lies over a macro, which has no layout in the GDS, so only the routing above it could be checked
+there. The further draws below found six of them, and 12,4, 19,3 and 19,4 stay unchecked.
 
-======= ================================== =================================================================
-Window  Macro below                        Change
-======= ================================== =================================================================
-5,3     ``u_way1`` (83%)                   ``net4376`` rerouted on M4 to M6
-10,2    ``u_way3``                         ``net434``, ``eco_fix0_n`` and ``_09454_`` on M5 to M7
-11,4    ``u_way3``, ``u_pfbuf/u_bank1``    ``eco_net__06_`` on M6
-12,4    ``u_pfbuf/u_bank1``                ``eco_net__06_`` on M6
-12,9    ``u_pfbuf/u_bank0``                ``eco_fix1_p_buffer`` and ``eco_fix2_p_buffer`` on M6 and M7,
+======= ================================== ================================================================= =================
+Window  Macro below                        Change                                                            Checked by
+======= ================================== ================================================================= =================
+5,3     ``u_way1`` (83%)                   ``net4376`` rerouted on M4 to M6                                  ``drc12_seed224``
+10,2    ``u_way3``                         ``net434``, ``eco_fix0_n`` and ``_09454_`` on M5 to M7            ``drc12_seed198``
+11,4    ``u_way3``, ``u_pfbuf/u_bank1``    ``eco_net__06_`` on M6                                            ``drc12_seed129``
+12,4    ``u_pfbuf/u_bank1``                ``eco_net__06_`` on M6                                            none
+12,9    ``u_pfbuf/u_bank0``                ``eco_fix1_p_buffer`` and ``eco_fix2_p_buffer`` on M6 and M7,     ``drc12_seed198``
                                            ``net2639`` removed on M6
-19,2    ``u_predictor``                    ``net4147`` removed on M6 and M7
-19,3    ``u_predictor``                    ``net4147`` removed on M7
-19,4    ``u_predictor``                    ``net4147`` removed on M7
-19,5    ``u_predictor``                    ``net4147`` removed on M7
-======= ================================== =================================================================
+19,2    ``u_predictor``                    ``net4147`` removed on M6 and M7                                  ``drc12_seed168``
+19,3    ``u_predictor``                    ``net4147`` removed on M7                                         none
+19,4    ``u_predictor``                    ``net4147`` removed on M7                                         none
+19,5    ``u_predictor``                    ``net4147`` removed on M7                                         ``drc12_seed139``
+======= ================================== ================================================================= =================
 
 Of the 82 windows that were checked, the last nine runs added one window each.
 
 Not run
 =======
 
-The windows with changes were not covered. Four of the nine left hold only removed wire. The other five hold new
-M4 to M7 wire over the macros, where the draw falls about once in 70 seeds or, in these 121 draws, never. Covering
-them needs more draws, at about 90 s each, and one full run of about 9 minutes for each window found. The whole die
-was not covered either (221 of 294 windows). The runs used ``-j 4``, two at a time, to keep within the cores left
-to other work.
+The windows with changes were not covered. None of the 242 draws (the default and seeds 1 to 241) held 12,4, 19,3 or
+19,4. Windows 19,3 and 19,4 hold only removed wire, and 12,4 holds new M6 wire of ``eco_net__06_`` over
+``u_pfbuf/u_bank1``. Covering them needs more draws, at about 2 minutes each with the read, and one full run of
+about 10 minutes for each window found. The whole die was not covered either (231 of 294 windows). The runs used
+``-j 4``, two at a time and later one at a time, to keep within the cores left to other work.
+
+Further draws
+=============
+
+Seeds 121 to 241 were drawn the same way, three at a time, with ``-j 1`` added to keep each draw on one core. The
+option does not change the draw, because the draws of the five seeds run in full matched their full runs window for
+window. The clips were written after 75 to 122 s, and every draw read 59 windows. Their windows were appended to
+``build/drc12/draws.csv``. The nine windows are listed in ``build/drc12/left9.txt``, and 6 of them appeared in 15 of
+the 121 draws:
+
+======= ===============================
+Window  Draws that hold it
+======= ===============================
+5,3     224
+10,2    198, 210, 227, 237
+11,4    129, 153
+12,9    198, 219
+19,2    168, 176, 236
+19,5    139, 141, 202, 223, 227
+======= ===============================
+
+Each time a draw held a window not yet checked, that seed was run in full with ``-j 4``, one run at a time while
+the draws went on. Seed 198 was taken for both 10,2 and 12,9. Each run ended ``PASS  drc  3 of 3 items passed``:
+
+=============================== ====== ================= ========== ============= ============= =======
+Folder (``build/signoff/``)     Seed   Windows of the 9  Violations Stock markers Stock rules   Seconds
+=============================== ====== ================= ========== ============= ============= =======
+``drc12_seed129``               129    11,4              0          25,196        16            701
+``drc12_seed139``               139    19,5              0          23,671        16            577
+``drc12_seed168``               168    19,2              0          23,492        16            592
+``drc12_seed198``               198    10,2 and 12,9     0          24,878        12            638
+``drc12_seed224``               224    5,3               0          23,374        15            574
+=============================== ====== ================= ========== ============= ============= =======
+
+The new runs were counted against the nine windows with::
+
+    $PYTHON_EXE scripts/drc_windows.py build/signoff/drc12_seed{129,139,168,198,224} \
+      --def build/stlb_1_2/final/stlb.def --windows build/drc12/left9.txt > build/drc12/count_further.txt
+
+The lines of the count are::
+
+    layout e7822a3826: distinct windows checked: 151 of 294
+    layout e7822a3826: listed windows checked: 6 of 9
+    listed windows unchecked: 3
+
+Because six of the earlier folders lost their clips, the count over every run is taken from the draws of the seeds
+run in full (``build/drc12/union.sh``). It gives the 221 windows and 82 of 91 of the earlier count, and with the new
+runs::
+
+    all runs: 231 of 294 windows, 88 of 91 with changes
+    unchecked with changes: 12,4 19,3 19,4
+
+No run found a marker of a judged rule. ``build/drc12/markers_targets.py`` lists the stock markers in each run's new
+window that touch a wire or via the ECO added on their own layer. There is one in 689 marker lines, a V5.M6.AUX.2
+marker at (58.368, 34.048) in window 5,3 of seed 224, on a VIA56 of ``net4376``. V5.M6.AUX.2 is the stock rule with
+the most markers in every run, and like the markers above this one was not compared with the base. The draws stopped
+at 22:42 UTC, with 12,4, 19,3 and 19,4 held by no draw.

@@ -70,7 +70,7 @@ r34   n/a     sign-off     +110.7 ps    0         +18.4 ps 0         0     8,224
               (metal ECO)                                                             patch incomplete
 r35   a8f2cbf sign-off     +136.1 ps    0         +18.4 ps 0         0     8,224      SIGNOFF PASS,
               (metal ECO)                                                             every own check
-r36   n/a     drc, 19      n/a          n/a       n/a      n/a       0     n/a        82 of 91 ECO
+r36   n/a     drc, 24      n/a          n/a       n/a      n/a       0     n/a        88 of 91 ECO
               seeds                                                                   windows checked
 r37   n/a     power,       n/a          n/a       n/a      n/a       n/a   8,224      7.525 mW with
               bit at 0                                                                the bit at 0
