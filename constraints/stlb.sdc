@@ -20,8 +20,17 @@ set port_load 4.0
 set macro_cells {fakeram_256x128 fakeram7_64x256 fakeram_256x64}
 
 # Clocks
+# The core clock of the 800 MHz grade is 1250 ps. Another speed grade gives its
+# period in ps as STLB_CLK_PERIOD, which moves the port budgets with it.
+if {[info exists STLB_CLK_PERIOD]} {
+  set grade_period $STLB_CLK_PERIOD
+} elseif {[info exists ::env(STLB_CLK_PERIOD)] && $::env(STLB_CLK_PERIOD) ne ""} {
+  set grade_period $::env(STLB_CLK_PERIOD)
+} else {
+  set grade_period 1250
+}
 if {$sdc_mode eq "func"} {
-  set clk_period 1250
+  set clk_period $grade_period
   set pclk_period 10000
 } else {
   set clk_period 10000
@@ -78,20 +87,29 @@ source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set pclk_outside [at_mean_arrival pclk]
 
+# Budget the core ports on the grade's period
+# Shift mode keeps the 800 MHz budgets at every grade, because the tester needs at
+# least 500 ps outside.
+set port_period [expr {$sdc_mode eq "func" ? $clk_period : 1250}]
+
 # L1 TLB ports
+# The L1 TLBs take 40% of the core period outside the block, 500 ps at 800 MHz.
+set l1_budget [expr {0.4 * $port_period}]
 set l1_inputs [get_ports {l1i_req_valid l1i_req_data[*] l1d_req_valid l1d_req_data[*]}]
 set l1_outputs [get_ports {l1i_req_ready l1i_rsp_valid l1i_rsp_data[*] l1d_req_ready l1d_rsp_valid l1d_rsp_data[*]}]
-set_input_delay {*}$clk_outside -max 500 $l1_inputs
+set_input_delay {*}$clk_outside -max $l1_budget $l1_inputs
 set_input_delay {*}$clk_outside -min 0 $l1_inputs
-set_output_delay {*}$clk_outside -max 500 $l1_outputs
+set_output_delay {*}$clk_outside -max $l1_budget $l1_outputs
 set_output_delay {*}$clk_outside -min 0 $l1_outputs
 
 # Page walker port
+# The walker takes 50% of the core period outside, 625 ps at 800 MHz.
+set walker_budget [expr {0.5 * $port_period}]
 set walker_inputs [get_ports {ptw_req_ready ptw_rsp_valid ptw_rsp_data[*]}]
 set walker_outputs [get_ports {ptw_req_valid ptw_req_data[*] ptw_rsp_ready}]
-set_input_delay {*}$clk_outside -max 625 $walker_inputs
+set_input_delay {*}$clk_outside -max $walker_budget $walker_inputs
 set_input_delay {*}$clk_outside -min 0 $walker_inputs
-set_output_delay {*}$clk_outside -max 625 $walker_outputs
+set_output_delay {*}$clk_outside -max $walker_budget $walker_outputs
 set_output_delay {*}$clk_outside -min 0 $walker_outputs
 
 # APB port
@@ -106,9 +124,10 @@ set_output_delay {*}$pclk_outside -min 0 $apb_outputs
 # Chains 0 to 7 run on clk and chain 8 on pclk. The tester budget is 40% of the
 # period of the chain's clock, in functional mode too, where scan_en holds the
 # data off the functional paths.
+# A faster grade keeps the 500 ps of the 800 MHz clock in functional mode.
 set scan_clk_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set scan_clk_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set scan_clk_budget [expr {0.4 * $clk_period}]
+set scan_clk_budget [expr {0.4 * max($clk_period, 1250)}]
 set scan_pclk_budget [expr {0.4 * $pclk_period}]
 set_input_delay {*}$clk_outside -max $scan_clk_budget $scan_clk_in
 set_input_delay {*}$clk_outside -min 0 $scan_clk_in

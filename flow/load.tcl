@@ -63,6 +63,11 @@ set ::setup_target 125
 # stages are to theirs (runs/r26, runs/r27).
 set ::placement_target 160
 
+# Take the settings of another speed grade
+if {[info exists ::env(GRADE_TCL)] && $::env(GRADE_TCL) ne ""} {
+  source $::env(GRADE_TCL)
+}
+
 if {[info exists ::env(INPUT_DB)] && $::env(INPUT_DB) ne ""} {
   set_routing_layers -signal [join $::setup(signal_layers) -] -clock [join $::setup(clock_layers) -]
 }

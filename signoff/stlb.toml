@@ -1,4 +1,4 @@
-include = ["signoff/stlb.limits.toml", "signoff/stlb_common.toml"]
+include = ["signoff/stlb.limits.toml", "signoff/stlb_common.toml", "signoff/stlb_modes.toml"]
 design = "eco/design.json"
 
 # base layout and its metal ECO, other draws with -D layout=FOLDER -D release=FOLDER

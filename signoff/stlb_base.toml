@@ -1,4 +1,4 @@
-include = ["signoff/stlb.limits.toml", "signoff/stlb_common.toml"]
+include = ["signoff/stlb.limits.toml", "signoff/stlb_common.toml", "signoff/stlb_modes.toml"]
 design = "design.json"
 
 # layout folder, another draw with -D layout=FOLDER

@@ -1,15 +1,4 @@
-# Settings of both the base and the release layout
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/stlb.sdc"]
-vars = { STLB_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/stlb.sdc"]
-vars = { STLB_MODE = "shift" }
+# Settings of every layout of the block
 
 # macros with own behavioural models
 [[macro]]
