@@ -12,10 +12,17 @@ SETUP_DIR := $(BUILD)/setup
 STAMPS := $(BUILD)/stamps
 SETUP := $(SETUP_DIR)/setup.tcl
 NETLIST := $(BUILD)/synth/stlb.v
-LOAD := flow/load.tcl $(SETUP) $(SDC_FILE) tools/layout_hooks.tcl
+LOAD := flow/load.tcl $(SETUP) $(SDC_FILE) tools/layout_hooks.tcl $(GRADE_TCL)
 
 PLACE_SEED ?=
-export THREADS PF_QUEUE_DEPTH RTL_FILES SDC_FILE SETUP_DIR PLACE_SEED
+
+# Speed grade
+# The core clock period in ps goes to the constraints, and a grade other than
+# 800 MHz reads its layout settings from GRADE_TCL after the common ones.
+CLK_PERIOD_PS ?= 1250
+GRADE_TCL ?=
+STLB_CLK_PERIOD := $(CLK_PERIOD_PS)
+export THREADS PF_QUEUE_DEPTH RTL_FILES SDC_FILE SETUP_DIR PLACE_SEED STLB_CLK_PERIOD GRADE_TCL
 
 .PHONY: all setup synth floorplan pdn scan place repair report image check-plan check-plan-bad equiv early ci-flow versions clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -33,7 +40,7 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 endef
 
 $(eval $(call stamp,setup,flow/setup.tcl,$(FLOW_HOME)))
-$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(SDC_FILE) $(SETUP),depth $(PF_QUEUE_DEPTH)))
+$(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(SDC_FILE) $(SETUP),depth $(PF_QUEUE_DEPTH) period $(CLK_PERIOD_PS)))
 $(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(LOAD),))
 $(eval $(call stamp,pdn,$(BUILD)/floorplan/stlb.odb flow/pdn.tcl $(LOAD),))
 $(eval $(call stamp,scan,$(BUILD)/pdn/stlb.odb flow/scan_replace.tcl $(LOAD),))
@@ -148,13 +155,14 @@ ci-flow: report image check-plan check-plan-bad equiv early
 ECO_PATCH := eco/promote_en.patch
 ECO_RTL_DIR := build/eco/rtl
 ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 .PHONY: eco-rtl
 eco-rtl: build/eco/sources.sha
 build/eco/sources.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(RTL_FILES) $(ECO_PATCH); } > $@.new
+	@{ sha256sum $(BASE_RTL_FILES) $(ECO_PATCH); } > $@.new
 	@if cmp -s $@.new $@ && [ -f $(ECO_RTL_DIR)/stlb.sv ]; then rm $@.new; else \
-	  rm -rf $(ECO_RTL_DIR) && mkdir -p $(ECO_RTL_DIR) && cp $(RTL_FILES) $(ECO_RTL_DIR)/ && \
+	  rm -rf $(ECO_RTL_DIR) && mkdir -p $(ECO_RTL_DIR) && cp $(BASE_RTL_FILES) $(ECO_RTL_DIR)/ && \
 	  patch -p1 -s -d build/eco < $(ECO_PATCH) && mv $@.new $@ && echo "eco-rtl: $(ECO_PATCH) applied to $(ECO_RTL_DIR)"; fi
 
 -include flow/metal_eco.mk
@@ -162,6 +170,7 @@ build/eco/sources.sha: FORCE
 # Clock tree, routing and finishing
 -include flow/backend.mk
 -include flow/handoff.mk
+-include flow/grade_1ghz.mk
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -180,7 +189,7 @@ CI_SIGNOFF := build/signoff/ci
 # make mutant-equiv runs outside CI until it decides again.
 # The function checks judge release 1.2, and the bench also runs on release 1.1
 # under its define, since the base is built from it.
-ci: ci-function ci-flow ci-xprop promote-mutants
+ci: ci-function ci-flow ci-xprop promote-mutants grade-ci
 
 ci-function: eco-rtl
 	signoff run signoff/stlb.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/function
@@ -200,12 +209,14 @@ SIGNOFF_ARGS ?=
 .PHONY: layout signoff
 layout: report image gds final-image
 
-# The release is the metal ECO on the base, so the own checks, the outline and the
-# hand-off views read the ECO's layout and the release 1.2 sources by default.
+# The 800 MHz release is the metal ECO on the base, so its own checks, the outline and
+# the hand-off views read the ECO's layout and the release 1.2 sources by default.
+# The 1 GHz grade is signed off after it, and the target fails if either grade does.
 signoff: layout metal-eco handoff
 	signoff run signoff/stlb.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) base-slack && $(MAKE) checks check-plan check-outline check-views check-base-layers; checks=$$?; \
-	exit $$(( status || checks ))
+	$(MAKE) grade-signoff; grade=$$?; \
+	exit $$(( status || checks || grade ))
 
 # Setup slack of the base alone
 # The stage-margin check judges the base flow's stages against the base's own

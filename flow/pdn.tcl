@@ -15,10 +15,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ones between: the rails need a vertical layer to stack up to M8, and the same
 # straps cross the macros to reach their M4 supply stripes.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
+if {![info exists m8_pitch]} {
+  set m8_pitch 21.6
+  set m8_offset 4.0
+}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -98,7 +98,9 @@ puts "route: extracted setup [format %.1f $setup_wns] ps, hold [format %.1f $hol
 
 # Repair what extraction shows
 # Only the touched nets are routed again, and the database is written again after.
-if {$setup_wns < 0 || $hold_wns < 0} {
+# A grade that sets extracted_repair_floor also repairs setup slack below it.
+set repair_floor [expr {[info exists ::extracted_repair_floor] ? $::extracted_repair_floor : 0.0}]
+if {$setup_wns < $repair_floor || $hold_wns < 0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::setup_target
   repair_timing -hold -hold_margin $hold_margin -setup_margin $::setup_target

@@ -1,0 +1,17 @@
+# 1 GHz grade settings
+
+# Repair targets
+# Placement repair reaches 78 to 91 ps on the draws of the grade, short of a
+# 100 ps aim, so it aims at 75 ps, which every draw reaches. The later stages aim
+# at 60 ps, and after extraction each layout is repaired up to that figure, since
+# detailed routing took 4 to 17 ps from the draws (runs/r42-grade-margins.rst).
+set ::placement_target 75
+set ::setup_target 60
+set ::extracted_repair_floor 60
+
+# Halve the M8 strap pitch
+# The 800 MHz grid at 1 GHz power drops 14.0 mV on VSS in the north band, above
+# the last M8 strap pair, against 14 mV allowed. Straps every 10.8 um put a pair
+# along the north edge and halve the spread between pairs.
+set m8_pitch 10.8
+set m8_offset 1.6
