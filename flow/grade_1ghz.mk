@@ -47,6 +47,11 @@ grade-checks: eco-rtl
 grade-check-%: eco-rtl
 	$(GRADE_MAKE) $(GRADE_CHECKS) check-$*
 
+# Port margins and clock arrival of the grade, for the integration guide
+.PHONY: grade-port-margins
+grade-port-margins: eco-rtl
+	$(GRADE_MAKE) $(GRADE_CHECKS) port-margins
+
 # Whole layout and sign-off of the grade
 grade-signoff: eco-rtl
 	$(GRADE_MAKE) layout

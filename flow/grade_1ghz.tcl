@@ -4,7 +4,7 @@
 # Placement repair reaches 78 to 91 ps on the draws of the grade, short of a
 # 100 ps aim, so it aims at 75 ps, which every draw reaches. The later stages aim
 # at 60 ps, and after extraction each layout is repaired up to that figure, since
-# detailed routing took 4 to 17 ps from the draws (runs/r42-grade-margins.rst).
+# detailed routing took 4 to 17 ps from the draws (runs/r43-grade-draws.rst).
 set ::placement_target 75
 set ::setup_target 60
 set ::extracted_repair_floor 60
