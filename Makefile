@@ -21,8 +21,9 @@ PLACE_SEED ?=
 # 800 MHz reads its layout settings from GRADE_TCL after the common ones.
 CLK_PERIOD_PS ?= 1250
 GRADE_TCL ?=
+GRADE_DONT_USE ?=
 STLB_CLK_PERIOD := $(CLK_PERIOD_PS)
-export THREADS PF_QUEUE_DEPTH RTL_FILES SDC_FILE SETUP_DIR PLACE_SEED STLB_CLK_PERIOD GRADE_TCL
+export THREADS PF_QUEUE_DEPTH RTL_FILES SDC_FILE SETUP_DIR PLACE_SEED STLB_CLK_PERIOD GRADE_TCL GRADE_DONT_USE
 
 .PHONY: all setup synth floorplan pdn scan place repair report image check-plan check-plan-bad equiv early ci-flow versions clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -39,7 +40,7 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
 endef
 
-$(eval $(call stamp,setup,flow/setup.tcl,$(FLOW_HOME)))
+$(eval $(call stamp,setup,flow/setup.tcl,$(FLOW_HOME) $(GRADE_DONT_USE)))
 $(eval $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(SDC_FILE) $(SETUP),depth $(PF_QUEUE_DEPTH) period $(CLK_PERIOD_PS)))
 $(eval $(call stamp,floorplan,$(NETLIST) flow/floorplan.tcl $(LOAD),))
 $(eval $(call stamp,pdn,$(BUILD)/floorplan/stlb.odb flow/pdn.tcl $(LOAD),))

@@ -6,9 +6,15 @@ GRADE_BUILD ?= build/stlb_1ghz
 GRADE_DESIGN ?= grade_1ghz/design.json
 GRADE_CONFIG ?= signoff/stlb_1ghz.toml
 GRADE_PERIOD_PS := 1000
+
+# Leave out the full adder
+# The kit's full adder times SN from its own CON output, an arc from an output
+# pin, which the router's timing model writer drops. On a port path that made the
+# grade's Liberty view 17.9 ps optimistic at SS (runs/r45-grade-signoff.rst).
+GRADE_DONT_USE_CELLS := FAx1_*
 GRADE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) CLK_PERIOD_PS=$(GRADE_PERIOD_PS) \
-  GRADE_TCL=flow/grade_1ghz.tcl RTL_FILES="$(GRADE_RTL_FILES)"
+  GRADE_TCL=flow/grade_1ghz.tcl GRADE_DONT_USE="$(GRADE_DONT_USE_CELLS)" RTL_FILES="$(GRADE_RTL_FILES)"
 
 GRADE_SIGNOFF_OUT := build/signoff/stlb_1ghz
 GRADE_EARLY_OUT := build/signoff/stlb_1ghz_early

@@ -100,6 +100,11 @@ set dont_use_patterns {
   DFFHQx4_* DFFLQx4_* DFFLQNx*_* SDFL* SDFH*
   *x1p*_ASAP7_* *xp*_ASAP7_* ICGx*DC_*
 }
+
+# Add the dont-use patterns of a speed grade
+if {[info exists ::env(GRADE_DONT_USE)]} {
+  lappend dont_use_patterns {*}$::env(GRADE_DONT_USE)
+}
 set dont_use {}
 foreach cell $all_cells {
   foreach pattern $dont_use_patterns {
