@@ -1121,3 +1121,311 @@ check-base-layers`` also compares every GDS layer below M1 with the base GDS, an
 The metal ECO is a stage of its own (``flow/metal_eco.tcl``), apart from the timing ECO of the base flow
 (``flow/eco.tcl``), and it adds no cell, so it cannot repair hold with buffers. It times both modes after routing and
 reports the paths through the patch.
+
+1 GHz grade
+===========
+
+The 1 GHz grade (``stlb_1ghz``) is the release 1.2 block for the core bin that runs the tile at 1 GHz at the same
+slow corner (SS, 0.63 V, 100 C, 5% OCV). It has exactly the function of release 1.2, ``CTRL.PROMOTE_EN`` included, so
+the ports, the register map, the four-cycle hit and every cycle-level outcome of ``doc/interface.rst`` are those of
+the 800 MHz grade. It is built from the release 1.2 RTL by the common flow in a folder of its own, with the settings of
+``flow/grade_1ghz.tcl``, and signed off under ``signoff/stlb_1ghz.toml``. The 800 MHz grade stays in production, and
+its base and metal ECO are built as before.
+
+Limits of the grade
+-------------------
+
+The locked limits of the grade are ``signoff/stlb_1ghz.limits.toml``. Each differs from the 800 MHz limits only where
+the clock moves it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - Limit
+     - 800 MHz
+     - 1 GHz
+     - Derivation
+   * - ``clk`` period in ``func``
+     - 1.25 ns
+     - 1.0 ns
+     - The core bin's clock. Setup and hold uncertainty stay 30 ps and 8 ps.
+   * - ``pclk`` and scan shift
+     - 10 ns
+     - 10 ns
+     - The APB and the tester do not change with the core bin.
+   * - L1 TLB ports, outside
+     - 500 ps
+     - 400 ps
+     - 40% of the core period, the share that 500 ps is of 1.25 ns.
+   * - Walker ports, outside
+     - 625 ps
+     - 500 ps
+     - 50% of the core period, the share that 625 ps is of 1.25 ns.
+   * - APB ports, outside
+     - 5 ns
+     - 5 ns
+     - Half of the ``pclk`` period, as before.
+   * - Macro power for IR drop
+     - 8.4 mW
+     - 10.5 mW
+     - Each macro's figure times 1.25, the ratio of the clocks, since a macro's energy per access stays: 1.875 mW for
+       each 256x128 macro and 1.0 mW for each other macro.
+   * - Static IR drop
+     - 2%
+     - 2%
+     - 14 mV of the 0.70 V supply of the typical corner, at which the sign-off check runs, on each rail.
+   * - Standard-cell power at the workload
+     - 9.79 mW
+     - 12.23 mW
+     - The energy per cycle of the 800 MHz goal (12.2375 pJ) at 1 GHz, rounded down.
+   * - Lookup rate of the workload
+     - 99.5%
+     - 99.5%
+     - Measured with the testbench clocked at 1.0 ns.
+   * - Die area
+     - 28,123 um\ :sup:`2`
+     - 28,123 um\ :sup:`2`
+     - The outline of the 800 MHz tile, so that the grade drops into the same tile.
+   * - Routing layers
+     - M1 to M7
+     - M1 to M7
+     - Power on M8 and M9, as before.
+   * - Cells
+     - 100,000
+     - 100,000
+     - Twice the estimate of about 50,000 placed instances.
+
+``constraints/stlb.sdc`` takes the grade's period in ps as ``STLB_CLK_PERIOD`` (1250 when it is not set) and derives
+the L1, walker and crossing bounds from it. The crossings between ``clk`` and ``pclk`` are bounded by one core period,
+which is 1.0 ns at the grade. Two budgets stay those of the 800 MHz grade. In shift mode every port keeps 500 ps or
+625 ps outside, because the tester's timing does not move with the core bin. In ``func`` the scan ports keep 500 ps,
+which bounds only the wire from ``scan_in`` to the first ``SI`` pin, because ``scan_en`` is held at 0 by case analysis
+in that mode.
+
+Every figure of the workload is measured at 1.0 ns. The sign-off command runs each testbench run with the period of
+the first clock of ``grade_1ghz/design.json`` (``+period_ns=1.0``), so the power check and the IR drop read the
+activity of a 1.0 ns workload, and ``make grade-checks`` runs the idle and workload runs of its power ratio at the same
+period.
+
+Stage and port budgets at 1 GHz
+-------------------------------
+
+The table repeats the 800 MHz budgets for a 1.0 ns period, with the same launch and setup figures. The last two columns
+give the worst path of each stage when the release 1.2 RTL is synthesized for 1.0 ns and placed on the 800 MHz
+floorplan with scan flip-flops, clock gates, OCV and the pre-tree clock model, before and after placement repair
+(run r39, ``make stage-budget``). The pre-tree model adds 35 ps of setup uncertainty and a 40 ps clock edge, and it
+clocks the gates 60 ps early. The fixed part and the logic and wire budget add up to the period, because the budget is
+taken as the remainder divided by 1.05 for the late derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 17 17 10 12 11 11
+
+   * - Path
+     - Launch
+     - Capture
+     - Fixed (ps)
+     - Logic and wire (ps)
+     - Placed (ps)
+     - Repaired (ps)
+   * - L1 request, cycle 0
+     - outside, 400 ps
+     - port buffer
+     - 465
+     - 510
+     - +174.7
+     - +155.6
+   * - S1
+     - port buffer
+     - macro address
+     - 180
+     - 780
+     - -23.1
+     - +82.7
+   * - S1 to S2 register
+     - port buffer
+     - S2 register
+     - 160
+     - 800
+     - +82.9
+     - +140.5
+   * - S2
+     - macro read
+     - S3 register
+     - 305
+     - 660
+     - +54.4
+     - +76.9
+   * - S2 register to S3
+     - S2 register
+     - S3 register
+     - 160
+     - 800
+     - +22.4
+     - +81.1
+   * - S3
+     - S3 register
+     - response register, counters
+     - 160
+     - 800
+     - -22.3
+     - +65.4
+   * - L1 response, cycle 4
+     - response register
+     - outside, 400 ps
+     - 525
+     - 450
+     - +139.2
+     - +172.9
+   * - Walker input
+     - outside, 500 ps
+     - port register
+     - 565
+     - 415
+     - -63.7
+     - +63.6
+   * - Walker output
+     - port register
+     - outside, 500 ps
+     - 625
+     - 355
+     - +112.8
+     - +115.4
+   * - Queues to counters
+     - queue register
+     - counter
+     - 160
+     - 800
+     - -155.9
+     - +45.3
+
+The parts of the worst placed path of each stage, before repair, show where the time goes. The launch is a flip-flop's
+or macro's clock to output, or the budget outside for an input port. Setup is the capture flip-flop's setup time, or
+the budget outside for an output port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 12 12 12 14
+
+   * - Path
+     - Launch (ps)
+     - Logic (ps)
+     - Wire (ps)
+     - Setup (ps)
+     - Cells
+     - Slack (ps)
+   * - L1 request, cycle 0
+     - 400.0
+     - 321.6
+     - 24.2
+     - 14.5
+     - 7
+     - +174.7
+   * - S1
+     - 108.4
+     - 735.3
+     - 64.6
+     - 50.0
+     - 26
+     - -23.1
+   * - S2
+     - 239.8
+     - 557.8
+     - 38.1
+     - 44.7
+     - 13
+     - +54.4
+   * - S2 register to S3
+     - 146.0
+     - 693.4
+     - 34.2
+     - 39.2
+     - 13
+     - +22.4
+   * - S3
+     - 101.5
+     - 776.4
+     - 54.6
+     - 24.6
+     - 31
+     - -22.3
+   * - L1 response, cycle 4
+     - 142.4
+     - 289.0
+     - 24.4
+     - 400.0
+     - 3
+     - +139.2
+   * - Walker input
+     - 500.0
+     - 365.1
+     - 47.5
+     - 25.9
+     - 12
+     - -63.7
+   * - Walker output
+     - 67.7
+     - 219.8
+     - 34.6
+     - 500.0
+     - 5
+     - +112.8
+   * - Queues to counters
+     - 187.1
+     - 841.6
+     - 37.0
+     - 24.6
+     - 31
+     - -155.9
+
+Four stages are short before repair, and logic, not wire, sets each of them.
+
+- Queues to counters. The worst path of the block runs from a miss-queue waiter's access bits through the event logic
+  of the statistics counters and the carry into an upper counter half (31 cells, 842 ps of logic, 37 ps of wire). The
+  counters count the events of the cycle in which they occur, so the path ends in that cycle. By the table's terms it
+  is about 200 ps long before sizing.
+- Walker input. ``ptw_req_ready`` enters 500 ps after the edge and steers the walk request register through 12 cells.
+- S1. The arbiter's hold-queue count decides whether a lookup issues, and so drives the chip enables of the six lookup
+  macros across the die (26 cells, 65 ps of wire).
+- S3. The response word's status bits feed the hit and miss counters.
+
+Placement repair, by sizing, Vt swaps and buffering, closes every one of them with at least 45 ps left before the
+tree (run r39). The first routed layouts of the grade met setup with 65 ps and hold with 17 ps at sign-off (runs r40
+and r41), so every stage fits in its cycle at 1 GHz, and no register has to move.
+
+Plan of the grade
+-----------------
+
+- Floorplan and macros. The outline, the macro places and orientations, the regions and the pins stay those of the
+  800 MHz tile. The netlist for 1.0 ns derives a core within 1% of the frozen one (6,947 um\ :sup:`2` of cells after
+  scan), so the floorplan's outline check holds as it stands, and ``doc/outline.rst`` is true of both grades.
+- Pipeline. No stage is rebalanced, so the grade's RTL is the release 1.2 RTL as it stands. No register moves, the
+  grade has no ``[[retimed]]`` entry, and its netlist is proved equal to that RTL as for the 800 MHz grade.
+- Threshold voltage and sizing. Synthesis and repair may use every flavour, as at 800 MHz. The SLVT share of the cells
+  grows with the repair target (10.5% after placement repair to 0 ps, 16.1% after repair to 100 ps), and the own SLVT
+  check holds the final netlist at 25%. At the energy per cycle of release 1.2 the grade would draw 9.52 mW of
+  standard-cell power, which leaves 2.7 mW of the 12.23 mW for the upsizing and SLVT that repair adds.
+- Full adder. The grade leaves the kit's full adder (``FAx1``) out of synthesis and repair. The cell times ``SN``
+  from its own ``CON`` output, and the router's timing model writer drops that arc, which made the grade's Liberty
+  view 17.9 ps optimistic on ``l1i_req_valid`` at SS in run r45. Synthesis maps the adders and counters onto other
+  cells instead (45,587 cells against 45,040).
+- Power grid. With the 800 MHz grid the grade's layout dropped 1.99% on VSS and 1.55% on VDD (run r40). The worst
+  points lie in the north band, at y 120 to 130 um, above the last M8 pair at 116.3 and 119.5 um, where the port
+  buffers and the leaf clock buffers sit. The drop along that row is smooth, with ripples under 1 mV between M5 straps,
+  so the spread to the nearest M8 strap sets it, not the rails. The grade halves the M8 strap pitch to 10.8 um with an
+  offset of 1.6 um from the core, which puts M8 straps at 124.7 um and 127.9 um along the north edge and halves the
+  spread between pairs everywhere else. M8 and M9 carry no signal routing. Each added M5 to M8 stack takes 0.6 um pads
+  on M6 and M7. The grid setting lives in the grade's settings, and the 800 MHz grid keeps its 21.6 um pitch.
+- Hold. The tree and global-route stages repair hold to 25 ps at FF and the ECO stage repairs any hold slack under 15
+  ps, each while keeping the setup target, as at 800 MHz.
+- Repair targets. Each stage of the grade is repaired towards a fixed target above the slack that layouts reach there
+  unrepaired, so that the stage figures foretell sign-off, as at 800 MHz. Placement repair aims at 100 ps and the
+  later stages at 60 ps. The 60 ps left at sign-off is room for a small metal-only ECO. A patch like that of release
+  1.2 cost between 14 ps and 112 ps of setup there, so a larger ECO on this grade may have to take slack into account
+  when it picks its spares.
+- Spare cells. The grade places the spare groups of the 800 MHz base by the same query, about 1% of the cells, so that
+  it can take a metal-only ECO.
+- Stage margins. The grade's margins come from three draws of its final flow with placer seeds 2 to 4, each signed off
+  for setup slack, and are held in ``grade_1ghz/stage_margins.csv``. The final layout is the default draw, which is
+  none of them.
