@@ -60,7 +60,8 @@ column gives the result on the current RTL and layout.
      - ``test=stride``
      - Pass
    * - R6
-     - L1I is idle and L1D issues every cycle. Two L1D lookups merge on one walk, and every later L1D lookup hits, so the
+     - L1I is idle and L1D issues every cycle. Two L1D lookups merge on one walk, and every later L1D lookup hits, so
+       the
        second miss response never finds a free cycle.
      - medium
      - A miss response that has waited four cycles takes one S1 slot away from its port.
@@ -93,12 +94,14 @@ column gives the result on the current RTL and layout.
      - The plan's east strip was about 36 um wide, with 3,320 um\ :sup:`2` of rows for 2,550 to 2,960 um\ :sup:`2` of
        queues, walk unit and predictor logic, which is 77 to 89% before scan and hold buffers.
      - medium
-     - The buffer macros face east, which widens the strip to 54 um. Units are not fenced, and the flow reports the row
+     - The buffer macros face east, which widens the strip to 54 um. Units are not fenced, and the flow reports the
+       row
        utilization of each region.
      - ``scripts/check_plan.tcl`` (row utilization of each region after global placement)
      - Pass at the default depth. Regions are at 51.8 to 60.6%, the east strip at 57.3%.
    * - R11
-     - The plan's 190 by 119 um core, less 12,031 um\ :sup:`2` of macros with halos, gives 56.7% for 6,000 um\ :sup:`2`
+     - The plan's 190 by 119 um core, less 12,031 um\ :sup:`2` of macros with halos, gives 56.7% for 6,000 um\
+       :sup:`2`
        of cells, not 52%.
      - medium
      - Halos are counted, and the floorplan script derives the core from the netlist.
@@ -112,7 +115,8 @@ column gives the result on the current RTL and layout.
      - ``test=flush``
      - Pass
    * - S2
-     - An execute lookup to a readable, non-executable page walks with the execute bit, and a load joins it. The walker
+     - An execute lookup to a readable, non-executable page walks with the execute bit, and a load joins it. The
+       walker
        faults, and both get FAULT although the load is legal.
      - high
      - A demand FAULT answers only the waiters with the walk's access bits, and the others walk again with their own.
@@ -299,3 +303,123 @@ the documents and timed a clock leaf of the r28 layout with added load.
      - Open. Standard-cell power is 7.525 mW with the bit at 0 against 7.617 mW at 1, but the workload makes 40
        fills and never fills the buffer, so no lookup reads both banks, and the macro views charge no energy by
        read.
+
+1 GHz grade
+===========
+
+The plan of the 1 GHz grade (``doc/plan.rst``, section *1 GHz grade*) was reviewed against the grade's limits and
+targets before the grade's flow settings were fixed. The review had the budget table of r39 and the first layout of
+r40. The plan was then changed as the fixes below state, and the covering runs are r40 to r48.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 18 18
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - G1
+     - The plan gives no hold figure at FF. Repair at 1 GHz upsizes cells and adds SLVT, which makes short paths
+       faster, and a hold buffer costs two to three times its FF delay in setup at SS on a shared path.
+     - high
+     - The plan states the hold repair of each stage, which keeps the setup target on shared paths, and the run
+       records give hold at FF in both modes.
+     - Sign-off slack in ``func`` and ``shift`` at FF (r46, r47)
+     - Pass. Hold is +24.6 ps at FF in both modes at sign-off (r47), and +19.8 ps to +25.6 ps on the three draws
+       (r46).
+   * - G2
+     - The budget table has no clock-gate enable row, the pre-tree model's 35 ps and 60 ps are not measured at 1 GHz,
+       and port skew is not planned.
+     - high
+     - The claim that a placed stage gains 35 ps after the tree is withdrawn. The gate enables, the clock arrival at
+       the port registers and the port skew are judged on the routed grade with propagated clocks.
+     - Sign-off slack (gating checks), clocks check and ``make grade-port-margins`` (r47)
+     - Pass. Every gating check passes at sign-off, the port skew is 18.0 ps against 50 ps, and the mean clock arrival
+       at the port registers is 296.4 ps at SS and 165.7 ps at FF (r47).
+   * - G3
+     - The grid change does not follow from the figures if VSS and VDD differ, and it fixes the north band only if a
+       strap pair lands north of 127 um.
+     - high
+     - The plan gives the strap positions (124.7 um and 127.9 um) and the drop profile, and the IR drop is measured
+       on the new grid at the 1.0 ns workload's power.
+     - Sign-off IR drop (r40, r42, r47)
+     - Pass. 0.92% on VDD and 0.83% on VSS (r47), against 1.55% and 1.99% with the 800 MHz grid (r40).
+   * - G4
+     - Twice the M5 to M8 stacks take M6 and M7 pads over the L1 pin escape and over the macros, which can cost
+       routing, DRC and the correlation of the wire estimate.
+     - high
+     - The grade is routed whole on the new grid and judged by the routing, DRC and correlation checks.
+     - Global-route overflow, sign-off routing and DRC checks, correlation (r40, r42, r47)
+     - Pass. No global-route overflow and no routing violation on any layout of the grade, the routing and DRC checks
+       pass, and correlation is 12.5 ps with 99.5% within 60 ps (r47). DRC judged 59 of the 294 windows, as the sign-
+       off DRC samples them.
+   * - G5
+     - The grade edits files that build the frozen 800 MHz grade (the constraints, and the grid and routing scripts),
+       which can change the base and ECO DEFs.
+     - high
+     - Every grade value lives in ``flow/grade_1ghz.tcl`` or is passed as ``STLB_CLK_PERIOD``, and each shared
+       script keeps the 800 MHz value by default. The release run rebuilds both grades from a clean checkout.
+     - ``make signoff`` after the shared changes (r41), ``make layout metal-eco`` after the grid and routing
+       settings, release run (r48)
+     - Pass. The base and the ECO rebuilt to DEFs ``b87ed458...`` and ``e7822a38...`` in r41, after the grid, routing
+       and set-up settings, and in the release run r48.
+   * - G6
+     - A metal-only ECO like that of release 1.2 cost 14 ps to 112 ps of setup, more than the 60 ps target leaves,
+       and placement repair fell short of its 100 ps aim.
+     - high
+     - The placement aim is 75 ps, which every draw reaches. The 60 ps target stays, and the plan states that a
+       larger ECO on this grade may have to weigh slack in its choice of spares.
+     - Draws r43, r44 and r46
+     - Open. No ECO was made on the grade, and the release 1.2 weakness of the spare choice stands for it.
+   * - G7
+     - The margins may not come from the final flow, and three draws with a large spread cannot show 25 ps
+       accuracy.
+     - high
+     - The margins come from seeds 2 to 4 of the committed flow, after its last change, and the final layout is the
+       default draw, which is none of them. Calibration fails on a spread over 25 ps.
+     - ``scripts/stage_margin.py calibrate`` (r43, r44, r46), ``make grade-check-stage-margin`` (r47)
+     - Pass. The calibration spreads by 5.7 ps to 20.5 ps (r46), and the final layout's largest error is -10.3 ps at
+       the clock tree (r47).
+   * - G8
+     - Power, idle power and the IR currents may be measured at the 1.25 ns period, and the power headroom is
+       overstated.
+     - high
+     - ``grade_1ghz/design.json`` gives ``clk`` 1.0 ns, from which the sign-off command and the own power check take
+       ``+period_ns``. The plan gives 9.52 mW as release 1.2's energy per cycle at 1 GHz.
+     - Sign-off power and goals (``period_ns`` 1.0), own idle check (r47)
+     - Pass. The sign-off report gives ``period_ns`` 1.0 and 9.503 mW of standard-cell power against 12.23 mW. The own
+       idle check ran with ``+period_ns=1.0`` and read 9.3% of full load (r47).
+   * - G9
+     - The counters path has 842 ps of logic against an 800 ps budget, and the table gives no parts of the paths.
+     - high
+     - The plan adds the parts of each stage's worst path (launch, logic, wire, setup, cells), and judges the
+       counters path on the routed layout.
+     - ``make stage-budget`` (r39), sign-off slack (r47)
+     - Pass. Repair closes the path at placement with 45 ps left (r39), and no path of the routed grade misses
+       setup (r47).
+   * - G10
+     - The crossings between ``clk`` and ``pclk`` are not rechecked at 1 GHz, and the synchronizers lose 250 ps of
+       resolution time.
+     - medium
+     - The crossing bound is one core period, 1.0 ns at the grade. The crossings check judges the schemes.
+     - Sign-off crossings, constrained and exceptions checks (r47)
+     - Open in part. The checks pass, but the kit has no metastability figures, so no MTBF was computed for either
+       grade.
+   * - G11
+     - The scan ports keep 500 ps in ``func``, 50% of the period, against "every port budget from the period".
+     - low
+     - The plan states that ``scan_en`` is held at 0 in ``func``, so the budget bounds only the wire to the first
+       ``SI`` pin, and that shift mode keeps the 800 MHz budgets.
+     - Sign-off SDC check, scan shift simulation of the grade (r47)
+     - Pass. The SDC check passes in both modes, and all nine chains of the grade shift correctly (r47).
+   * - G12
+     - The SLVT share is only checked at the end, and the spare share may fall below 1%.
+     - low
+     - The placement report gives the share at each layout, and the spare report counts the spares of the final
+       netlist.
+     - Own SLVT check, ``make spare-report`` on the grade (r47)
+     - Pass. 4.61% of the final netlist's cells are SLVT (13.3% after placement repair). The 504 spares stay free,
+       unmoved and unresized through every stage, about 1% of the 50,905 cells at the spares stage.

@@ -275,6 +275,90 @@ whole word back. An APB reset leaves the bit as it is, and a core reset sets it 
 No other register, port, pin or timing arc changes. Release 1.2 is made in metal on the base layout, which carries
 spare cells, so the outline, the pins and the LEF are those of release 1.1.
 
+1 GHz grade
+===========
+
+The 1 GHz grade (``stlb_1ghz``) is the release 1.2 block signed off for a core clock of 1.0 ns at the same slow
+corner. Its function, ports, register map, pins, outline and LEF are those of the 800 MHz block, so you place and
+connect it the same way. It has views of its own in ``views/1ghz/`` (``make grade-views``), with Liberty models at
+SS, TT and FF timed with the 1 GHz constraints, and ``make grade-handoff`` writes the GDS, netlist, SPEF and SDC into
+``build/stlb_1ghz/handoff``. The figures below come from the grade's sign-off run r47 and its own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 1.0 ns
+     - Core clock, 30 ps setup and 8 ps hold uncertainty
+   * - ``pclk``
+     - 10 ns
+     - APB clock, asynchronous to ``clk``, as at 800 MHz
+
+The port budgets are the same shares of the core period as at 800 MHz, counted from the mean clock arrival at the
+port registers, which was 296.4 ps at SS and 165.7 ps at FF (``make grade-port-margins``). The sign-off clock check
+read a port skew of 18.0 ps against its 50 ps limit. In scan shift the ports keep the budgets of the 800 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 20 20
+
+   * - Ports
+     - Outside budget
+     - Setup left (ps)
+     - Hold left (ps)
+   * - L1 inputs
+     - 400 ps of 1,000 ps before the block
+     - 147.7
+     - 33.3
+   * - L1 outputs
+     - 400 ps of 1,000 ps after the block
+     - 142.0
+     - 26.6
+   * - Walker inputs
+     - 500 ps of 1,000 ps before the block
+     - 61.3
+     - 34.7
+   * - Walker outputs
+     - 500 ps of 1,000 ps after the block
+     - 128.5
+     - 29.8
+   * - APB inputs
+     - 5 ns of 10 ns before the block
+     - 4,310.5
+     - 25.2
+   * - APB outputs
+     - 5 ns of 10 ns after the block
+     - 4,446.8
+     - 59.9
+
+The crossings between ``clk`` and ``pclk`` are bounded by one core period, 1.0 ns, and ``rst_n`` must reach its
+synchronizers within 1.0 ns.
+
+The own power check simulated the routed netlist of the grade with its parasitics at TT and 1.0 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run of the testbench
+     - Standard cells
+     - SRAM macros
+   * - Workload, both L1 ports every cycle
+     - 11.08 mW
+     - 20.04 mW
+   * - Idle, ``clk`` running
+     - 1.04 mW (9.3% of full load)
+     - 0.90 mW
+
+The sign-off power check, over the whole workload run, gave 9.503 mW of standard-cell power against the
+12.23 mW limit. The grade's grid has M8 straps every 10.8 um, against 21.6 um at 800 MHz, and the M9 supply pins are
+the same. The sign-off check read a static drop of 0.92% on VDD and 0.83% on VSS at the grade's power, with the
+macros at 1.875 mW for each 256x128 macro and 1.0 mW for each other macro.
+
 What the block does not cover
 =============================
 

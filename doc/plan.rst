@@ -1391,8 +1391,8 @@ Four stages are short before repair, and logic, not wire, sets each of them.
 - S3. The response word's status bits feed the hit and miss counters.
 
 Placement repair, by sizing, Vt swaps and buffering, closes every one of them with at least 45 ps left before the
-tree (run r39). The first routed layouts of the grade met setup with 65 ps and hold with 17 ps at sign-off (runs r40
-and r41), so every stage fits in its cycle at 1 GHz, and no register has to move.
+tree (run r39). The routed layouts of the grade met setup with 65 ps or more and hold with 17 ps or more at sign-off
+(runs r40 to r47), so every stage fits in its cycle at 1 GHz, and no register has to move.
 
 Plan of the grade
 -----------------
@@ -1419,13 +1419,15 @@ Plan of the grade
   on M6 and M7. The grid setting lives in the grade's settings, and the 800 MHz grid keeps its 21.6 um pitch.
 - Hold. The tree and global-route stages repair hold to 25 ps at FF and the ECO stage repairs any hold slack under 15
   ps, each while keeping the setup target, as at 800 MHz.
-- Repair targets. Each stage of the grade is repaired towards a fixed target above the slack that layouts reach there
-  unrepaired, so that the stage figures foretell sign-off, as at 800 MHz. Placement repair aims at 100 ps and the
-  later stages at 60 ps. The 60 ps left at sign-off is room for a small metal-only ECO. A patch like that of release
-  1.2 cost between 14 ps and 112 ps of setup there, so a larger ECO on this grade may have to take slack into account
-  when it picks its spares.
+- Repair targets. Each stage of the grade is repaired towards a fixed target, so that the stage figures foretell
+  sign-off, as at 800 MHz. Placement repair aims at 75 ps, which most draws reach (an aim of 100 ps was reached by
+  none, run r43), and the later stages at 60 ps. After extraction the routing stage also repairs each layout up to
+  60 ps (``extracted_repair_floor``), because detailed routing took 4 to 17 ps from the draws and spread their
+  sign-off slack by 21 ps (run r43). The 60 ps left at sign-off is room for a small metal-only ECO. A patch like that
+  of release 1.2 cost between 14 ps and 112 ps of setup there, so a larger ECO on this grade may have to take slack
+  into account when it picks its spares.
 - Spare cells. The grade places the spare groups of the 800 MHz base by the same query, about 1% of the cells, so that
   it can take a metal-only ECO.
 - Stage margins. The grade's margins come from three draws of its final flow with placer seeds 2 to 4, each signed off
-  for setup slack, and are held in ``grade_1ghz/stage_margins.csv``. The final layout is the default draw, which is
-  none of them.
+  for setup slack (run r46), and are held in ``grade_1ghz/stage_margins.csv``. The final layout is the default draw,
+  which is none of them.

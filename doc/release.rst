@@ -2,6 +2,93 @@
 Fogbow-STLB release notes
 ===========================
 
+Release 1.3
+===========
+
+Release 1.3 adds the 1 GHz speed grade ``stlb_1ghz`` for the core bin that runs the tile at 1 GHz at the same slow
+corner. The grade has exactly the function of release 1.2. It is laid out afresh from the release 1.2 RTL on the
+outline, macro places and pins of the 800 MHz tile, and signed off under its own configuration and locked limits.
+The 800 MHz block of release 1.2 is unchanged and rebuilds to the same DEFs.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Change
+     - Runs and documents
+   * - The timing of the release 1.2 design at 1 GHz at placement, by pipeline stage, with the parts of each worst
+       path (``make stage-budget``)
+     - r39; ``doc/plan.rst``
+   * - The grade's plan: limits, stage and port budgets at 1.0 ns, grid, targets, margins. Twelve review findings,
+       rows G1 to G12
+     - ``doc/plan.rst``, ``doc/design_review.rst``
+   * - The constraints take the core period from ``STLB_CLK_PERIOD`` and derive the L1 and walker budgets as 40% and
+       50% of it. The layout stages read a grade's settings file after the common ones. The 800 MHz modes moved to
+       ``signoff/stlb_modes.toml``
+     - r41
+   * - The grade's flow (``flow/grade_1ghz.mk``, ``flow/grade_1ghz.tcl``): M8 straps every 10.8 um, repair to 75 ps
+       at placement and 60 ps after, repair after extraction up to 60 ps, and no full adder
+     - r40, r42, r43, r45
+   * - The grade's stage margins from seeds 2 to 4 (``grade_1ghz/stage_margins.csv``)
+     - r44, r46
+   * - The grade's sign-off configuration with three faults of its own checks, its views in ``views/1ghz`` and a
+       ``[[rebuilt]]`` check of them
+     - r47
+   * - ``make signoff`` signs off both grades, and ``make ci`` runs the grade through placement with the plan check,
+       equivalence and early sign-off
+     - r48
+
+The grade's figures against the 800 MHz block (r35 and r47):
+
+==================================  ==========  ==========
+Figure                              800 MHz     1 GHz
+==================================  ==========  ==========
+Setup slack at SS                   +136.1 ps   +68.9 ps
+Hold slack at FF                    +18.4 ps    +24.6 ps
+Standard-cell power                 7.617 mW    9.503 mW
+IR drop, worst rail                 1.60%       0.92%
+SLVT share                          2.58%       4.61%
+Idle power of full load             8.5%        9.3%
+Placed cells                        60,457      61,146
+==================================  ==========  ==========
+
+What was run
+------------
+
+- r39 timed the release 1.2 RTL synthesized for 1.0 ns at placement. Four stages were short before repair, the
+  worst by 155.9 ps from the miss queue to the counters, and placement repair closed all of them.
+- r40 laid out the grade with the 800 MHz grid and read a drop of 1.99% on VSS. r42 halved the M8 pitch and read
+  0.99% and 0.69%.
+- r41 ran ``make signoff`` on the shared changes, with SIGNOFF PASS and the 800 MHz DEFs unchanged.
+- r43 drew three seeds, whose placement errors spread by 26.6 ps. r44 drew them again with a reachable placement
+  aim and repair after extraction, and every stage spread by 21.4 ps or less.
+- r45 signed off the grade, and every check of the sign-off command passed, but the grade's own views check failed
+  on the clean copy. The Liberty view was 17.9 ps optimistic on ``l1i_req_valid``, whose path ran through a full
+  adder's ``CON`` to ``SN`` arc, which the model writer drops. The grade now leaves the full adder out, and r46
+  calibrated the margins again.
+- r47 signed off the final grade with ``--record``, and r48 ran the release bars on both grades from a clean
+  checkout.
+
+What was not run
+----------------
+
+- No metal-only ECO was made on the grade.
+- No synchronizer MTBF was computed, because the kit has no metastability figures.
+- OpenSTA's own model writer was tried in place of the router's on the r45 netlist, but its models failed the views
+  check on 2,102 values, so it was not used.
+
+Open items and limitations
+--------------------------
+
+- The grade leaves 60 ps of setup for a metal-only ECO, and a patch like that of release 1.2 cost 14 ps to 112 ps.
+  The ECO stage still picks spares without weighing the slack of the patch chain (review row G6).
+- Placement repair does not reach its 75 ps aim on every draw (seed 4 stopped at 65.6 ps in r46), so the placement
+  figure of such a draw is the path it leaves worst.
+- Every item listed open for release 1.2 stays open for both grades.
+
 Release 1.2
 ===========
 

@@ -1,6 +1,6 @@
-=======================================
+====================================
 r39: the release 1.2 design at 1 GHz
-=======================================
+====================================
 
 The release 1.2 RTL was synthesized for a 1.0 ns core clock and placed on the 800 MHz floorplan, with scan
 replacement and stitching, the clock gates, OCV, the uncertainty of the limits and the pre-tree clock model, to see

@@ -1,6 +1,6 @@
-=========================================
+============================================
 r45: first whole sign-off of the 1 GHz grade
-=========================================
+============================================
 
 The default draw of the committed grade flow (``4ac3521``, DEF of ``build/stlb_1ghz``) was signed off whole with
 ``signoff run signoff/stlb_1ghz.toml --record``, after ``make grade-views`` had written its views.

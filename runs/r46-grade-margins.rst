@@ -1,6 +1,6 @@
-=======================================================
+============================================================
 r46: stage margins of the 1 GHz grade without the full adder
-=======================================================
+============================================================
 
 r45 took the full adder out of the grade (``43684c9``), which changes every netlist of the grade, so the three
 draws of r44 were repeated on that commit. Each seed was built with ``make grade-layout

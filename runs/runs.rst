@@ -76,6 +76,24 @@ r37   n/a     power,       n/a          n/a       n/a      n/a       n/a   8,224
               bit at 0                                                                the bit at 0
 r38   c01d18c release      +136.1 ps    0         +18.4 ps 0         0     8,224      SIGNOFF PASS,
               (metal ECO)                                                             release bars
+r39   n/a     placement,   -155.9 ps    n/a       n/a      n/a       n/a   7,467      four stages short
+              1 GHz                                                                   before repair
+r40   n/a     sign-off,    +74.3 ps     0         +18.6 ps 0         0     8,334      IR 1.99% on VSS
+              1 GHz, part
+r41   e1e4813 sign-off     +136.1 ps    0         +18.4 ps 0         0     8,224      SIGNOFF PASS, 800
+              (metal ECO)                                                             MHz unchanged
+r42   n/a     sign-off,    +65.1 ps     0         +17.3 ps 0         0     8,346      IR 0.99%, 0.69%
+              1 GHz, part
+r43   n/a     slack, 3     +51.5 to     0         n/a      0         0     8,205 to   spread 26.6 ps
+              draws        +72.7 ps                                            8,288
+r44   e3546b0 slack, 3     +56.9 to     0         +21.5 to 0         0     8,321 to   spread 21.4 ps,
+              draws        +64.9 ps               +24.6 ps                 8,421      margins set
+r45   4ac3521 sign-off     +67.0 ps     0         +16.3 ps 0         0     8,263      SIGNOFF FAIL,
+              (1 GHz)                                                                 views 17.9 ps off
+r46   43684c9 slack, 3     +57.1 to     0         +19.8 to 0         0     8,237 to   spread 20.5 ps,
+              draws        +65.9 ps               +25.6 ps                 8,475      margins set
+r47   24403c2 sign-off     +68.9 ps     0         +24.6 ps 0         0     8,311      SIGNOFF PASS,
+              (1 GHz)                                                                 every own check
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
@@ -103,4 +121,12 @@ the base's because the ECO adds no cell. ``r35-metal-eco.rst`` records the commi
 draws, with the picture ``r35-eco.png``. ``r36-drc-windows.rst`` counts the DRC windows that hold the ECO's
 changes, and ``r37-promote-off-power.rst`` gives power with ``PROMOTE_EN`` at 0. r36 and r37 ran on the ECO layout
 of r35 with their scripts not yet committed. ``r38-release.rst`` is the release run of release 1.2 from a clean
+checkout.
+
+Release 1.3 runs have the records ``r39-grade-budget.rst`` to ``r48-release.rst``. r39 times the release 1.2 RTL
+synthesized for 1 GHz at placement, and its setup figure is that of the placement before repair. r40 and r42 were
+signed off with ``--only`` on uncommitted states of the grade's flow, r40 with the 800 MHz grid (picture
+``r40-grade.png``). r41 is ``make signoff`` of the 800 MHz release after the changes that the grades share. r43, r44
+and r46 are draws of the grade's flow with placer seeds 2 to 4, and r44 and r46 set its margins. r45 and r47 are
+whole sign-off runs of the grade (picture ``r47-grade.png``), and r48 is the release run of both grades from a clean
 checkout.
