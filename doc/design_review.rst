@@ -372,8 +372,9 @@ r40. The plan was then changed as the fixes below state, and the covering runs a
      - high
      - The placement aim is 75 ps, which every draw reaches. The 60 ps target stays, and the plan states that a
        larger ECO on this grade may have to weigh slack in its choice of spares.
-     - Draws r43, r44 and r46
-     - Open. No ECO was made on the grade, and the release 1.2 weakness of the spare choice stands for it.
+     - Draws r43, r44 and r46, a trial metal ECO on a 1 GHz base (r49)
+     - Open in part. The change of release 1.2, made in metal on a 1 GHz base of release 1.1, cost 25.3 ps and left
+       +46.8 ps at sign-off (r49), on one draw. The release 1.2 weakness of the spare choice stands for the grade.
    * - G7
      - The margins may not come from the final flow, and three draws with a large spread cannot show 25 ps
        accuracy.

@@ -71,11 +71,13 @@ What was run
   calibrated the margins again.
 - r47 signed off the final grade with ``--record``, and r48 ran the release bars on both grades from a clean
   checkout.
+- r49 made the change of release 1.2 in metal on a 1 GHz base of the release 1.1 RTL, which cost 25.3 ps of setup
+  at sign-off (+72.1 ps to +46.8 ps).
 
 What was not run
 ----------------
 
-- No metal-only ECO was made on the grade.
+- No metal-only ECO was made on the released grade itself, and the trial of r49 had no whole sign-off run.
 - No synchronizer MTBF was computed, because the kit has no metastability figures.
 - OpenSTA's own model writer was tried in place of the router's on the r45 netlist, but its models failed the views
   check on 2,102 values, so it was not used.
@@ -83,8 +85,9 @@ What was not run
 Open items and limitations
 --------------------------
 
-- The grade leaves 60 ps of setup for a metal-only ECO, and a patch like that of release 1.2 cost 14 ps to 112 ps.
-  The ECO stage still picks spares without weighing the slack of the patch chain (review row G6).
+- The grade leaves 60 ps of setup for a metal-only ECO. The trial of r49 cost 25.3 ps on one draw, but the patch of
+  release 1.2 cost 14 ps to 112 ps on four 800 MHz draws, and the ECO stage still picks spares without weighing the
+  slack of the patch chain (review row G6).
 - Placement repair does not reach its 75 ps aim on every draw (seed 4 stopped at 65.6 ps in r46), so the placement
   figure of such a draw is the path it leaves worst.
 - Every item listed open for release 1.2 stays open for both grades.

@@ -94,6 +94,8 @@ r46   43684c9 slack, 3     +57.1 to     0         +19.8 to 0         0     8,237
               draws        +65.9 ps               +25.6 ps                 8,475      margins set
 r47   24403c2 sign-off     +68.9 ps     0         +24.6 ps 0         0     8,311      SIGNOFF PASS,
               (1 GHz)                                                                 every own check
+r49   c0c3676 slack, ECO   +46.8 ps     0         +15.4 ps 0         0     8,224      ECO cost 25.3 ps
+              on 1 GHz base
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
@@ -129,4 +131,5 @@ signed off with ``--only`` on uncommitted states of the grade's flow, r40 with t
 ``r40-grade.png``). r41 is ``make signoff`` of the 800 MHz release after the changes that the grades share. r43, r44
 and r46 are draws of the grade's flow with placer seeds 2 to 4, and r44 and r46 set its margins. r45 and r47 are
 whole sign-off runs of the grade (picture ``r47-grade.png``), and r48 is the release run of both grades from a clean
-checkout.
+checkout. r49 is a trial metal ECO on a 1 GHz base of release 1.1, built in a scratch folder (picture
+``r49-grade-eco.png``).
