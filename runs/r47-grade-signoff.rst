@@ -41,3 +41,24 @@ The stage figures of the layout were 87.7 ps at placement, 78.9 ps after the tre
 59.7 ps after routing, with the margins of r46. Mutants (96.7% and 100%) and coverage (100% and 99.3%) are those of
 release 1.2, since the RTL is the same. The sign-off DRC ran on 59 of the die's 294 windows, as it samples them.
 ``make grade-spare-report`` found the 504 spares free, unmoved and unresized through every stage.
+
+The worst path of each stage at placement, on the placement estimate with the pre-tree clock model, before any
+repair in r39 and after placement repair on this layout (``make stage-budget``):
+
+=====================  ===========  =============
+Stage                  r39, placed  r47, repaired
+=====================  ===========  =============
+L1 request, cycle 0    +174.7 ps    +144.0 ps
+S1                     -23.1 ps     +109.0 ps
+S1 to S2 register      +82.9 ps     +173.4 ps
+S2                     +54.4 ps     +140.1 ps
+S2 register to S3      +22.4 ps     +149.1 ps
+S3                     -22.3 ps     +114.1 ps
+L1 response, cycle 4   +139.2 ps    +238.3 ps
+Walker input           -63.7 ps     +87.7 ps
+Walker output          +112.8 ps    +148.0 ps
+Worst of the block     -155.9 ps    +87.7 ps
+=====================  ===========  =============
+
+The walker input, from ``ptw_req_ready`` into the walk request register, is now the worst path at placement, with
+225.9 ps of logic in 12 cells after its 500 ps outside.
