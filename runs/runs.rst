@@ -85,7 +85,7 @@ r41   e1e4813 sign-off     +136.1 ps    0         +18.4 ps 0         0     8,224
 r42   n/a     sign-off,    +65.1 ps     0         +17.3 ps 0         0     8,346      IR 0.99%, 0.69%
               1 GHz, part
 r43   n/a     slack, 3     +51.5 to     0         n/a      0         0     8,205 to   spread 26.6 ps
-              draws        +72.7 ps                                            8,288
+              draws        +72.7 ps                                        8,288
 r44   e3546b0 slack, 3     +56.9 to     0         +21.5 to 0         0     8,321 to   spread 21.4 ps,
               draws        +64.9 ps               +24.6 ps                 8,421      margins set
 r45   4ac3521 sign-off     +67.0 ps     0         +16.3 ps 0         0     8,263      SIGNOFF FAIL,
@@ -94,8 +94,10 @@ r46   43684c9 slack, 3     +57.1 to     0         +19.8 to 0         0     8,237
               draws        +65.9 ps               +25.6 ps                 8,475      margins set
 r47   24403c2 sign-off     +68.9 ps     0         +24.6 ps 0         0     8,311      SIGNOFF PASS,
               (1 GHz)                                                                 every own check
+r48   24403c2 release,     +68.9 ps     0         +24.6 ps 0         0     8,311      SIGNOFF PASS,
+              both grades                                                             both grades
 r49   c0c3676 slack, ECO   +46.8 ps     0         +15.4 ps 0         0     8,224      ECO cost 25.3 ps
-              on 1 GHz base
+              1 GHz base
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
