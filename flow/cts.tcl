@@ -204,6 +204,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::setup_target
 set hold_margin 25
 repair_timing -hold -hold_margin $hold_margin -setup_margin $::setup_target
+if {[info exists ::recover_to_target] && $::recover_to_target} {
+  repair_timing -recover_power 100 -setup_margin $::setup_target
+}
 detailed_placement
 
 # Repair what legalization moved

@@ -11,13 +11,28 @@ proc snap {value grid} {
 
 # Plan figures
 # A compare channel is 18 um between macros, which leaves 14 um of rows inside
-# the halos, because shorter rows beside a macro get no tap.
-set target_utilization 0.52
-set aspect 1.6
-set halo 2.0
-set channel 18.0
-set core_margin 4.32
-set south_utilization 0.55
+# the halos, because shorter rows beside a macro get no tap. A tile's settings
+# file (GRADE_TCL, read by load.tcl) may set any of these in ::plan first.
+proc plan_default {name value} {
+  if {![info exists ::plan($name)]} {
+    set ::plan($name) $value
+  }
+}
+plan_default target_utilization 0.52
+plan_default aspect 1.6
+plan_default halo 2.0
+plan_default channel 18.0
+plan_default core_margin 4.32
+plan_default south_utilization 0.55
+plan_default frozen_width 200.934
+plan_default frozen_height 125.550
+plan_default pin_scale 0
+set target_utilization $::plan(target_utilization)
+set aspect $::plan(aspect)
+set halo $::plan(halo)
+set channel $::plan(channel)
+set core_margin $::plan(core_margin)
+set south_utilization $::plan(south_utilization)
 set site_width 0.054
 set row_height 0.27
 
@@ -121,8 +136,8 @@ puts "floorplan: derived core [format %.3f $core_width] x [format %.3f $core_hei
 # since, so that a later change of synthesis or of its wire estimate moves the
 # utilization rather than the outline. A netlist whose derived core differs by
 # more than 1% in area stops the floorplan.
-set frozen_width 200.934
-set frozen_height 125.550
+set frozen_width $::plan(frozen_width)
+set frozen_height $::plan(frozen_height)
 set area_change [expr {$core_width * $core_height / ($frozen_width * $frozen_height) - 1.0}]
 if {abs($area_change) > 0.01} {
   error "floorplan: the derived core differs from the frozen one by [format %.1f [expr {100.0 * $area_change}]]% in area"
@@ -247,6 +262,55 @@ foreach inst $macros {
   }
 }
 
+# Thin out the rows in front of dense pin clusters
+# A tile's settings may ask for a soft blockage of the given depth in front of
+# every run of at least 64 macro pins on adjacent tracks, where each pin's wire
+# must turn onto its own vertical track next to the macro.
+plan_default cluster_depth 0.0
+if {$::plan(cluster_depth) > 0} {
+  set clusters 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+          lappend pins [list $x $y]
+        }
+      }
+    }
+    set pins [lsort -integer -index 1 $pins]
+    set runs {}
+    set run [list [lindex $pins 0]]
+    foreach pin [lrange $pins 1 end] {
+      if {[lindex $pin 1] - [lindex $run end 1] <= 0.05 * $dbu} {
+        lappend run $pin
+      } else {
+        lappend runs $run
+        set run [list $pin]
+      }
+    }
+    lappend runs $run
+    set depth [expr {round($::plan(cluster_depth) * $dbu)}]
+    foreach run $runs {
+      if {[llength $run] < 64} {
+        continue
+      }
+      set y0 [lindex $run 0 1]
+      set y1 [lindex $run end 1]
+      if {[lindex $run 0 0] > ([$box xMin] + [$box xMax]) / 2} {
+        set blockage [odb::dbBlockage_create $block [$box xMax] $y0 [expr {[$box xMax] + $depth}] $y1]
+      } else {
+        set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $depth}] $y0 [$box xMin] $y1]
+      }
+      $blockage setSoft
+      incr clusters
+    }
+  }
+  puts "floorplan: soft blockages in front of $clusters pin clusters"
+}
+
 # Cut rows, place taps
 tapcell -distance 25 -tapcell_master $::setup(tap_cell) -endcap_master $::setup(tap_cell) \
   -halo_width_x $halo -halo_width_y $halo
@@ -256,7 +320,78 @@ tapcell -distance 25 -tapcell_master $::setup(tap_cell) -endcap_master $::setup(
 # that edge, walker east above the table macro, APB and scan south) and handed them
 # over in its views, so every later netlist keeps them. The table comes from that
 # layout's DEF (scripts/freeze_pins.py).
-source [file dirname [info script]]/stlb_pins.tcl
+# A tile of another outline keeps each pin's edge and its order along the edge:
+# the frozen places are scaled about the core onto the new one, put on the pin
+# layer's tracks, and pushed apart to the frozen pins' least spacing of two tracks.
+if {$::plan(pin_scale)} {
+  rename place_pin frozen_place_pin
+  set frozen_pins {}
+  proc place_pin {args} {
+    lappend ::frozen_pins [dict create {*}$args]
+  }
+  source [file dirname [info script]]/stlb_pins.tcl
+  rename place_pin {}
+  rename frozen_place_pin place_pin
+  # The outline of release 1.0, where the table was taken
+  set frozen_margin 4.32
+  set pin_core_width 200.934
+  set pin_core_height 125.550
+  set frozen_die_y1 [expr {$pin_core_height + 2 * $frozen_margin}]
+  set frozen_die_x1 [expr {$pin_core_width + 2 * $frozen_margin}]
+  set edges [dict create]
+  foreach pin $frozen_pins {
+    lassign [dict get $pin -location] x y
+    if {$y < 1.0} {
+      set edge south
+    } elseif {$y > $frozen_die_y1 - 1.0} {
+      set edge north
+    } elseif {$x > $frozen_die_x1 - 1.0} {
+      set edge east
+    } else {
+      set edge west
+    }
+    dict lappend edges $edge $pin
+  }
+  set pin_count 0
+  dict for {edge pins} $edges {
+    set along [expr {$edge in {north south} ? 0 : 1}]
+    set scale [expr {$along == 0 ? $core_width / $pin_core_width : $core_height / $pin_core_height}]
+    set layer [[ord::get_db_tech] findLayer [dict get [lindex $pins 0] -layer]]
+    set grid [$block findTrackGrid $layer]
+    lassign [expr {$along == 0 ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
+    set origin [expr {$origin / double($dbu)}]
+    set step [expr {$step / double($dbu)}]
+    set order {}
+    foreach pin $pins {
+      set frozen [lindex [dict get $pin -location] $along]
+      lappend order [list [expr {$core_margin + ($frozen - $frozen_margin) * $scale}] $pin]
+    }
+    set last -1
+    foreach item [lsort -real -index 0 $order] {
+      lassign $item place pin
+      set track [expr {max(round(($place - $origin) / $step), $last + 2)}]
+      set last $track
+      set place [expr {$origin + $track * $step}]
+      lassign [dict get $pin -location] x y
+      switch $edge {
+        south { set location [list $place $y] }
+        north { set location [list $place [expr {$die_height - ($frozen_die_y1 - $y)}]] }
+        east  { set location [list [expr {$die_width - ($frozen_die_x1 - $x)}] $place] }
+        west  { set location [list $x $place] }
+      }
+      place_pin -pin_name [dict get $pin -pin_name] -layer [dict get $pin -layer] \
+        -location $location -pin_size [dict get $pin -pin_size]
+      incr pin_count
+    }
+    set span [expr {$along == 0 ? $die_width : $die_height}]
+    if {$place > $span - 0.1} {
+      error "floorplan: the $edge pins run off their edge at [format %.3f $place] um"
+    }
+  }
+  puts "floorplan: $pin_count frozen pins scaled onto the outline"
+} else {
+  source [file dirname [info script]]/stlb_pins.tcl
+}
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {

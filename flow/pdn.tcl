@@ -38,8 +38,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro grid
 # Denser M5 straps over each SRAM land on its M4 stripes. The grid halo is half
-# the row halo so that the core straps still reach the rails next to a macro.
-define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+# the row halo so that the core straps still reach the rails next to a macro. A
+# tile's settings may give its own (::plan(grid_halo)).
+if {[info exists ::plan(grid_halo)]} {
+  set grid_halo $::plan(grid_halo)
+} elseif {[info exists ::plan(halo)]} {
+  set grid_halo [expr {$::plan(halo) / 2.0}]
+} else {
+  set grid_halo 1.0
+}
+define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo [lrepeat 4 $grid_halo]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8

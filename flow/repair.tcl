@@ -33,6 +33,13 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::placement_target
 
+# Give back the slack above the target
+# A tile whose placements leave more slack than the target gives it back by
+# downsizing, so that its placement figure stays near the target on every draw.
+if {[info exists ::recover_to_target] && $::recover_to_target} {
+  repair_timing -recover_power 100 -setup_margin $::placement_target
+}
+
 # Legalize
 detailed_placement
 
@@ -44,6 +51,21 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::placement_target
 detailed_placement
 check_placement -verbose
+
+# Hold the spares where legalization put them
+# On the compact tile the hold buffers of the tree stage pushed the spare groups
+# apart by up to 40 um, so a tile whose settings ask for it fixes every spare here
+# and the later stages place around them.
+if {[info exists ::spares_fixed] && $::spares_fixed} {
+  set fixed 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      incr fixed
+    }
+  }
+  puts "repair: $fixed spares fixed in place"
+}
 
 # Check supplies
 global_connect

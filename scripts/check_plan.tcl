@@ -12,11 +12,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Plan figures
-set target_utilization 52.0
+# A tile's settings file (GRADE_TCL) may give its own in ::plan.
+if {[info exists ::env(GRADE_TCL)] && $::env(GRADE_TCL) ne ""} {
+  source $::env(GRADE_TCL)
+}
+proc plan_figure {name value} {
+  return [expr {[info exists ::plan($name)] ? $::plan($name) : $value}]
+}
+set target_utilization [expr {100.0 * [plan_figure target_utilization 0.52]}]
 set utilization_tolerance 1.0
-set target_aspect 1.6
+set target_aspect [plan_figure aspect 1.6]
 set aspect_tolerance 0.03
-set halo 2.0
+set halo [plan_figure halo 2.0]
+set core_margin [plan_figure core_margin 4.32]
 set least_channel 14.0
 set clk_chains 8
 set signal_top M7
@@ -64,6 +72,18 @@ set height [expr {$core_y1 - $core_y0}]
 set aspect [expr {$width / $height}]
 check outline [expr {abs($aspect - $target_aspect) <= $aspect_tolerance && $width > $height}] \
   "core [format %.2f $width] x [format %.2f $height] um, aspect [format %.3f $aspect], long edges north and south"
+
+# Check the core margin on each side
+set die_x0 [microns [$die xMin]]
+set die_y0 [microns [$die yMin]]
+set margins [list [expr {$core_x0 - $die_x0}] [expr {$core_y0 - $die_y0}] [expr {$die_x1 - $core_x1}] [expr {$die_y1 - $core_y1}]]
+set margin_ok 1
+foreach margin $margins {
+  if {abs($margin - $core_margin) > 1e-3} {
+    set margin_ok 0
+  }
+}
+check margin $margin_ok "core margins west, south, east, north [join [lmap margin $margins {format %.3f $margin}] {, }] um against [format %.3f $core_margin]"
 
 # Check starting utilization on the scan netlist
 # The cells are those of the scan stage's DEF, before placement and repair add any.

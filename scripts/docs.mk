@@ -20,10 +20,16 @@ runs/floorplan.png: $(BUILD)/repair/stlb.def $(BUILD)/floorplan/regions.tcl flow
 OUTLINE_DEF ?= $(ECO_FINAL)/stlb.def
 OUTLINE_DOC ?= doc/outline.rst
 OUTLINE_DIR ?= build/checks/outline
+OUTLINE_TARGET ?= doc/outline.rst
 OUTLINE_LEFS = $(SETUP_TECH_LEF) $(SETUP_CELL_LEFS) $(SETUP_MACRO_LEFS)
 
 doc/outline.rst: $(OUTLINE_DEF) scripts/outline.py $(SETUP)
 	python3 scripts/outline.py --def $(OUTLINE_DEF) --lef $(OUTLINE_LEFS) --out $@
+
+# Outline table of a derived tile, from its own final DEF
+.PHONY: outline-table
+outline-table: $(OUTLINE_DEF) scripts/outline.py $(SETUP)
+	python3 scripts/outline.py --def $(OUTLINE_DEF) --lef $(OUTLINE_LEFS) --out $(OUTLINE_DOC) --target $(OUTLINE_TARGET)
 
 # Compare the committed table with one made afresh
 # Like the checks beside sign-off, this reads the final DEF as it stands and fails
@@ -31,7 +37,7 @@ doc/outline.rst: $(OUTLINE_DEF) scripts/outline.py $(SETUP)
 check-outline:
 	@mkdir -p $(OUTLINE_DIR)
 	@echo "check-outline: making the table afresh from $(OUTLINE_DEF)"
-	@if ! python3 scripts/outline.py --def $(OUTLINE_DEF) --lef $(OUTLINE_LEFS) --out $(OUTLINE_DIR)/outline.rst; then \
+	@if ! python3 scripts/outline.py --def $(OUTLINE_DEF) --lef $(OUTLINE_LEFS) --out $(OUTLINE_DIR)/outline.rst --target $(OUTLINE_TARGET); then \
 	  echo "check-outline: no table from $(OUTLINE_DEF): FAIL"; exit 1; \
 	elif diff -u $(OUTLINE_DOC) $(OUTLINE_DIR)/outline.rst; then \
 	  echo "check-outline: $(OUTLINE_DOC) matches $(OUTLINE_DEF): PASS"; \

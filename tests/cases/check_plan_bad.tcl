@@ -28,3 +28,7 @@ $pin setPlacementStatus PLACED
 set first [lindex [lindex [scan_loads [[$block findBTerm "scan_in\[3\]"] getNet]] 0] 0]
 set second [lindex [lindex [scan_loads [[[$first getInst] findITerm QN] getNet]] 0] 0]
 $second disconnect
+
+# Widen the die by one site on the east
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 54}] [$die yMax]]
