@@ -136,7 +136,12 @@ check-plan-bad: $(BUILD)/repair/stlb.odb $(BUILD)/scan/stlb.def
 	  $(LAYOUT) scripts/check_plan.tcl > $(BUILD)/check/check_plan_bad.log 2>&1; then \
 	  echo "check-plan-bad: the checker passed a bad floorplan"; exit 1; \
 	else \
-	  grep -E "^FAIL" $(BUILD)/check/check_plan_bad.log; echo "check-plan-bad: failed as expected"; \
+	  grep -E "^FAIL" $(BUILD)/check/check_plan_bad.log; \
+	  for name in margin macro_orientation pin_sides chain_trace; do \
+	    grep -q "^FAIL $$name:" $(BUILD)/check/check_plan_bad.log || \
+	      { echo "check-plan-bad: no $$name failure, see $(BUILD)/check/check_plan_bad.log"; exit 1; }; \
+	  done; \
+	  echo "check-plan-bad: failed as expected"; \
 	fi
 
 # Equivalence of the placed netlist with the RTL
@@ -159,10 +164,12 @@ ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 .PHONY: eco-rtl
 eco-rtl: build/eco/sources.sha
+# A lock keeps layouts that start side by side from patching the copy at once.
 build/eco/sources.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(BASE_RTL_FILES) $(ECO_PATCH); } > $@.new
-	@if cmp -s $@.new $@ && [ -f $(ECO_RTL_DIR)/stlb.sv ]; then rm $@.new; else \
+	@exec 9> $(@D)/.lock; flock 9; \
+	{ sha256sum $(BASE_RTL_FILES) $(ECO_PATCH); } > $@.new; \
+	if cmp -s $@.new $@ && [ -f $(ECO_RTL_DIR)/stlb.sv ]; then rm $@.new; else \
 	  rm -rf $(ECO_RTL_DIR) && mkdir -p $(ECO_RTL_DIR) && cp $(BASE_RTL_FILES) $(ECO_RTL_DIR)/ && \
 	  patch -p1 -s -d build/eco < $(ECO_PATCH) && mv $@.new $@ && echo "eco-rtl: $(ECO_PATCH) applied to $(ECO_RTL_DIR)"; fi
 
@@ -171,7 +178,9 @@ build/eco/sources.sha: FORCE
 # Clock tree, routing and finishing
 -include flow/backend.mk
 -include flow/handoff.mk
+include flow/tile.mk
 -include flow/grade_1ghz.mk
+-include flow/compact.mk
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -190,7 +199,12 @@ CI_SIGNOFF := build/signoff/ci
 # make mutant-equiv runs outside CI until it decides again.
 # The function checks judge release 1.2, and the bench also runs on release 1.1
 # under its define, since the base is built from it.
-ci: ci-function ci-flow ci-xprop promote-mutants grade-ci
+ci: ci-function ci-xprop promote-mutants ci-layouts
+
+# Run the three layout flows side by side, each at its own pinned thread count
+.PHONY: ci-layouts
+ci-layouts: eco-rtl
+	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-flow grade-ci compact-ci
 
 ci-function: eco-rtl
 	signoff run signoff/stlb.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/function
@@ -212,12 +226,14 @@ layout: report image gds final-image
 
 # The 800 MHz release is the metal ECO on the base, so its own checks, the outline and
 # the hand-off views read the ECO's layout and the release 1.2 sources by default.
-# The 1 GHz grade is signed off after it, and the target fails if either grade does.
+# The 1 GHz grade and the compact tile are signed off after it, and the target fails
+# if any of the three does.
 signoff: layout metal-eco handoff
 	signoff run signoff/stlb.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) base-slack && $(MAKE) checks check-plan check-outline check-views check-base-layers; checks=$$?; \
 	$(MAKE) grade-signoff; grade=$$?; \
-	exit $$(( status || checks || grade ))
+	$(MAKE) compact-signoff; compact=$$?; \
+	exit $$(( status || checks || grade || compact ))
 
 # Setup slack of the base alone
 # The stage-margin check judges the base flow's stages against the base's own

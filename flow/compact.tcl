@@ -1,0 +1,32 @@
+# Compact 800 MHz tile settings
+
+# Outline
+# The core keeps 1.6:1 and the die lands under 23,904 um2, 15% below the
+# 800 MHz tile. The margin holds only the pins, 0.084 um deep, with no ring, and
+# the halos are 1.08 um. The compare channels keep 14 um of rows between halos.
+# The starting utilization follows from the scan netlist on this core
+# (doc/plan.rst, Compact tile).
+set ::plan(core_margin) 1.08
+set ::plan(halo) 1.08
+set ::plan(channel) 16.16
+set ::plan(frozen_width) 192.672
+set ::plan(frozen_height) 120.420
+set ::plan(target_utilization) 0.554
+set ::plan(pin_scale) 1
+set ::plan(grid_halo) 1.0
+set ::plan(cluster_depth) 4.32
+
+# Straps
+# M8 straps every 10.8 um, as on the 1 GHz grade, for the denser rows.
+set m8_pitch 10.8
+set m8_offset 3.8
+
+# Spares
+# The compact rows leave the tree stage's hold buffers no room beside the spare
+# groups, so the spares are fixed after placement repair.
+set ::spares_fixed 1
+
+# Repair
+# Compact placements and trees leave 150 to 200 ps unrepaired, above the targets,
+# so each of those stages also gives back the slack above its target.
+set ::recover_to_target 1
