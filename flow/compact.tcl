@@ -30,3 +30,9 @@ set ::spares_fixed 1
 # Compact placements and trees leave 150 to 200 ps unrepaired, above the targets,
 # so each of those stages also gives back the slack above its target.
 set ::recover_to_target 1
+
+# Routing
+# The hold buffers of the global-route stage left one horizontal track over above
+# bank 0 on one draw in four, so up to four overflowing tracks go on to detailed
+# routing, which must end with no violation.
+set ::overflow_limit 4

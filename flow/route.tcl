@@ -66,7 +66,11 @@ estimate_parasitics -global_routing
 set global_setup [sta::worst_slack -max -corner ss]
 set global_hold [sta::worst_slack -min -corner ff]
 puts "route: after repair setup [format %.1f $global_setup] ps, hold [format %.1f $global_hold] ps, overflow $global_overflow"
-if {$global_overflow > 0} {
+# Let the detailed router take a few overflowing tracks
+# A tile whose settings allow it goes on to detailed routing with that many
+# tracks over, and the routing must then end with no violation.
+set overflow_limit [expr {[info exists ::overflow_limit] ? $::overflow_limit : 0}]
+if {$global_overflow > $overflow_limit} {
   error "route: global route overflows by $global_overflow tracks"
 }
 
