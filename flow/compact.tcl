@@ -28,8 +28,11 @@ set ::spares_fixed 1
 
 # Repair
 # Compact placements and trees leave 150 to 200 ps unrepaired, above the targets,
-# so each of those stages also gives back the slack above its target.
+# so each of those stages also gives back the slack above its target. The trees
+# of three draws still ended 141 to 155 ps apart from a 125 ps aim, so the tree
+# stage aims at 165 ps, above all of them (runs/r51-compact-signoff.rst).
 set ::recover_to_target 1
+set ::clock_tree_target 165
 
 # Routing
 # The hold buffers of the global-route stage left one horizontal track over above

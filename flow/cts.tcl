@@ -200,19 +200,21 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
 # Repair setup, then hold at both corners
+# A tile may aim the tree stage above the common target (::clock_tree_target).
+set tree_target [expr {[info exists ::clock_tree_target] ? $::clock_tree_target : $::setup_target}]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::setup_target
+repair_timing -setup -setup_margin $tree_target
 set hold_margin 25
-repair_timing -hold -hold_margin $hold_margin -setup_margin $::setup_target
+repair_timing -hold -hold_margin $hold_margin -setup_margin $tree_target
 if {[info exists ::recover_to_target] && $::recover_to_target} {
-  repair_timing -recover_power 100 -setup_margin $::setup_target
+  repair_timing -recover_power 100 -setup_margin $tree_target
 }
 detailed_placement
 
 # Repair what legalization moved
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::setup_target
-repair_timing -hold -hold_margin $hold_margin -setup_margin $::setup_target
+repair_timing -setup -setup_margin $tree_target
+repair_timing -hold -hold_margin $hold_margin -setup_margin $tree_target
 detailed_placement
 check_placement -verbose
 global_connect
