@@ -25,6 +25,9 @@ def parts(text):
         if "library setup time" in line or "output external delay" in line:
             setup += -float(line.split()[0])
             continue
+        if "library hold time" in line:
+            setup += float(line.split()[0])
+            continue
         if not in_data:
             continue
         if "input external delay" in line:

@@ -42,3 +42,8 @@ foreach corner {ss ff} {
   puts "port_margins: $line"
 }
 close $handle
+
+# Write the worst setup path at SS and hold path at FF with their input pins
+report_checks -path_delay max -corner ss -path_group clk -fields {input_pins} -digits 1 > $::env(CHECK_DIR)/worst_setup.rpt
+report_checks -path_delay min -corner ff -path_group clk -fields {input_pins} -digits 1 > $::env(CHECK_DIR)/worst_hold.rpt
+puts "port_margins: worst paths written to $::env(CHECK_DIR)/worst_setup.rpt and worst_hold.rpt"
