@@ -27,12 +27,14 @@ set m8_offset 3.8
 set ::spares_fixed 1
 
 # Repair
-# Compact placements and trees leave 150 to 200 ps unrepaired, above the targets,
-# so each of those stages also gives back the slack above its target. The trees
-# of three draws still ended 141 to 155 ps apart from a 125 ps aim, so the tree
-# stage aims at 165 ps, above all of them (runs/r51-compact-signoff.rst).
+# Compact placements and trees leave 150 to 200 ps unrepaired, above the common
+# targets, so each of those stages also gives back the slack above its target.
+# The later stages aim at 165 ps, above what the trees of four draws left: with
+# the common 125 ps aim the draws ended the tree stage at 141 to 155 ps and the
+# routes at 126 to 167 ps, each at its own figure, and their stage errors spread
+# by up to 34.5 ps (runs/r51-compact-signoff.rst, runs/r52-compact-draws.rst).
 set ::recover_to_target 1
-set ::clock_tree_target 165
+set ::setup_target 165
 
 # Routing
 # The hold buffers of the global-route stage left one horizontal track over above
