@@ -3,7 +3,8 @@
 # The compact tile is the release 1.2 RTL at the 800 MHz core clock on a smaller
 # outline, laid out by the common flow in a folder of its own with the settings
 # of flow/compact.tcl.
-compact_BUILD ?= build/stlb_compact
+COMPACT_BUILD ?= build/stlb_compact
+compact_BUILD = $(COMPACT_BUILD)
 compact_DESIGN ?= eco/design.json
 compact_CONFIG ?= signoff/stlb_compact.toml
 compact_PERIOD_PS := 1250
@@ -23,7 +24,7 @@ $(eval $(call tile_rules,compact))
 # beside the placed stage budget and the pictures.
 TRIAL ?= b
 TRIAL_BUILD = build/compact_trial/$(TRIAL)
-TRIAL_MAKE = $(MAKE) --no-print-directory compact_BUILD=$(TRIAL_BUILD) compact_TCL=compact/trials/$(TRIAL).tcl
+TRIAL_MAKE = $(MAKE) --no-print-directory COMPACT_BUILD=$(TRIAL_BUILD) compact_TCL=compact/trials/$(TRIAL).tcl
 .PHONY: compact-trial
 compact-trial: eco-rtl
 	$(TRIAL_MAKE) compact-report compact-image compact-check-plan

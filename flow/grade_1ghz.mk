@@ -2,9 +2,12 @@
 
 # The grade is the release 1.2 RTL at a 1 ns core clock, laid out by the common
 # flow in a folder of its own with the settings of flow/grade_1ghz.tcl.
-grade_BUILD ?= build/stlb_1ghz
-grade_DESIGN ?= grade_1ghz/design.json
-grade_CONFIG ?= signoff/stlb_1ghz.toml
+GRADE_BUILD ?= build/stlb_1ghz
+GRADE_DESIGN ?= grade_1ghz/design.json
+GRADE_CONFIG ?= signoff/stlb_1ghz.toml
+grade_BUILD = $(GRADE_BUILD)
+grade_DESIGN = $(GRADE_DESIGN)
+grade_CONFIG = $(GRADE_CONFIG)
 grade_PERIOD_PS := 1000
 grade_TCL := flow/grade_1ghz.tcl
 grade_VIEWS := views/1ghz
