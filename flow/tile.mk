@@ -23,7 +23,8 @@ $(1)_CHECKS := $$($(1)_HANDOFF) FINAL_DIR=$$($(1)_BUILD)/final CHECK_SETUP=$$($(
   OUTLINE_DEF=$$($(1)_BUILD)/final/stlb.def OUTLINE_DOC=$$($(1)_OUTLINE_DOC) OUTLINE_DIR=$$($(1)_CHECKS_DIR)/outline \
   OUTLINE_TARGET=$$($(1)_OUTLINE_TARGET)
 
-.PHONY: $(1)-place $(1)-early $(1)-handoff $(1)-views $(1)-checks $(1)-signoff $(1)-ci $(1)-port-margins $(1)-stage-budget $(1)-outline-table
+.PHONY: $(1)-place $(1)-early $(1)-handoff $(1)-views $(1)-checks $(1)-signoff $(1)-ci $(1)-port-margins $(1)-stage-budget $(1)-outline-table \
+  $(1)-calibrate-stage-margin $(1)-stage-margin-table
 
 # Placement, its plan checks and picture
 $(1)-place: eco-rtl
@@ -46,6 +47,10 @@ $(1)-checks: eco-rtl
 
 $(1)-check-%: eco-rtl
 	$$($(1)_MAKE) $$($(1)_CHECKS) check-$$*
+
+# Stage margins of the tile from its own draws (CALIBRATION_RUNS)
+$(1)-calibrate-stage-margin $(1)-stage-margin-table: $(1)-%: eco-rtl
+	$$($(1)_MAKE) $$($(1)_CHECKS) $$*
 
 # Outline table of the tile's documents
 $(1)-outline-table: eco-rtl
