@@ -424,3 +424,116 @@ r40. The plan was then changed as the fixes below state, and the covering runs a
      - Own SLVT check, ``make spare-report`` on the grade (r47)
      - Pass. 4.61% of the final netlist's cells are SLVT (13.3% after placement repair). The 504 spares stay free,
        unmoved and unresized through every stage, about 1% of the 50,905 cells at the spares stage.
+
+Compact tile
+============
+
+The plan of the compact tile (``doc/plan.rst``, section *Compact tile*) was reviewed against the specification's
+requirements before the tile's flow settings were fixed. The review had the outline trials of r50 and the first
+compact layouts. The plan was then changed as the fixes below state, and the covering runs are r50 to r53.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 18 18
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - C1
+     - The tile starts at 55.4% utilization, against the specification's 52%, and at 61.4% if the macros are counted
+       with the 2 um halos of the 800 MHz definition. With the compact margin and halos a core at 52% gives a die of
+       24,694 um\ :sup:`2`, 12.2% below the 800 MHz tile, so the 52% and the die goal cannot both hold. The plan
+       check now holds the tile to its own figure.
+     - high
+     - The release that asks for the compact tile lifts the 52% for it and asks the plan to give its own figure. The
+       plan states the conflict and both figures, and the README says plainly that the tile does not keep 52%.
+     - Plan check (r53), README
+     - Accepted as the release's terms. The plan check passes at 55.36% against the planned 55.4%.
+   * - C2
+     - Each buffer bank's 256 read data pins and 256 write data pins take every M4 track over two 12.24 um runs,
+       not one pin every 0.09 um, and the trials' tightest global-route cells lie at pin edges (119% of capacity).
+       The channel table left the 188 walker pins out of the east strip.
+     - medium
+     - Soft blockages 4.32 um deep in front of each 256-pin run keep the placer's cells out of the turns. The plan
+       gives the runs and counts 1,369 pins into the east strip.
+     - Global route and detailed routing of the default draw and the three margin draws, sign-off routing and DRC
+       (r51, r53)
+     - Pass. No draw has a routing violation after detailed routing. One draw had one track over after global route
+       (C10).
+   * - C3
+     - The plan's strap currents used 8.4 mW of macro power, but the sign-off drop analysis loads about 30 mW
+       (22.8 mW in the macros), so each strap carries about 1.9 times the stated current. The flat-toggle estimate
+       scaled from the 800 MHz tile is not a sound forecast, and the thinner macro grid halo looked like the cause of
+       the higher estimate.
+     - medium
+     - The plan restates the currents from the sign-off load and marks the macro figures as estimates. The worst
+       point of the flat-toggle estimate turned out to be the root clock gate before the tree, not the grid, so the
+       plan gives the averages and the drop is judged at sign-off. The macro grid keeps the 800 MHz tile's 1.0 um
+       grid halo.
+     - Sign-off IR drop (r51, r53)
+     - Pass. 1.00% on VDD and 1.12% on VSS (r53), against 1.27% and 1.60% on the 800 MHz tile (r35).
+   * - C4
+     - The plan gives the final utilization of the default draw only, and no region or bin density at the end. The
+       north band loses 15% of its rows and ends near 70%.
+     - medium
+     - The plan gives the final figures of every draw and names the north band as the fullest region, and the
+       compact placement and tree stages give back spare slack by downsizing.
+     - Final cell area of the four draws (r53)
+     - Pass. Every draw legalizes and routes. Final rows are 64.5% full on the default draw and up to 65.6% on the
+       draws.
+   * - C5
+     - Compact placements and trees leave more slack unrepaired than the 160 ps and 125 ps targets, so those stages
+       are not repaired to a fixed figure, and their errors spread by 45 ps over the first draws, against the 25 ps
+       that the stage-margin check allows.
+     - medium
+     - The compact placement and tree stages give back the slack above their targets, as the global-route stage
+       does, and the margins come from three draws of that flow.
+     - Stage margins from seeds 2 to 4 and the stage-margin check (r51, r52, r53)
+     - Fail. Three attempts: recovery at placement and tree (tree spread 25.7 ps, r51), the tree aimed at 165 ps
+       (placement spread 34.5 ps, r52), and every later stage aimed at 165 ps (tree 27.6 ps and global route
+       27.1 ps, r53). The final layout's stage errors are within 7.5 ps, but the margins spread over 25 ps, because
+       sign-off slack moves with the reference register of the walker input budgets. Open.
+   * - C6
+     - The plan keeps 60 ps for a metal ECO, but a patch like that of release 1.2 cost up to 112 ps, and nothing in
+       the compact settings holds the 60 ps.
+     - medium
+     - The plan states the slack that the 125 ps target leaves on every draw and that a patch of the release 1.2
+       size fits only in the slack beyond the 60 ps.
+     - Sign-off slack of the default draw and the three draws (r53)
+     - Open in part. With every later stage aimed at 165 ps the draws sign off at +163.0 ps to +191.6 ps, above the
+       112 ps of the worst release 1.2 patch, but the ECO stage still picks spares without weighing the patch chain's
+       slack (review row G6).
+   * - C7
+     - Hold at FF is thinner than on the 800 MHz tile (TNS after placement 27% worse, a sign-off hold of +16.9 ps on
+       the first layout), and the worst flow paths start at ports with a minimum input delay of 0.
+     - low
+     - The run record gives the hold of each draw at FF in both modes and the worst hold path at sign-off with its
+       parts.
+     - Sign-off slack at FF (r53)
+     - Pass. Hold is +20.4 ps at FF at sign-off, and +13.8 ps to +24.3 ps on the draws of r52 and r53. The worst
+       hold path is a scan hop through three hold buffers (r53).
+   * - C8
+     - Slips: the compare gap is 16.54 um on the macro grid, not the 16.16 um setting; the 800 MHz regions range
+       from 53.1% to 59.4%; the east strip is 52.7 um of rows beside bank 0; the IR forecast rounded 1.62% up.
+     - low
+     - Corrected in the plan.
+     - Reading of the plan against ``doc/outline_compact.rst`` and the plan check
+     - Pass.
+   * - C9
+     - Ten north pins and two south pins land on the track of an M5 supply strap that ends 0.97 um inside the die,
+       and most pins stand at the least spacing.
+     - low
+     - The plan states the case. The wires leave the strap's track inside the margin.
+     - Sign-off routing, DRC and LVS (r51, r53)
+     - Pass. No routing violation, DRC and LVS pass.
+   * - C10
+     - Found by the margin draws after the review: on seed 2 the hold buffers of the global-route stage left one
+       horizontal track over above bank 0, where the north band is 11 um tall, and the flow stopped.
+     - medium
+     - The compact settings let up to four overflowing tracks go on to detailed routing, which must end without a
+       violation. The 800 MHz flows keep their limit of none.
+     - Seed 2 (r51, r53)
+     - Pass. Seed 2 routed with no violation. The band above bank 0 stays the tile's tightest place.

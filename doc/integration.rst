@@ -359,6 +359,103 @@ The sign-off power check, over the whole workload run, gave 9.503 mW of standard
 the same. The sign-off check read a static drop of 0.92% on VDD and 0.83% on VSS at the grade's power, with the
 macros at 1.875 mW for each 256x128 macro and 1.0 mW for each other macro.
 
+Compact tile
+============
+
+The compact tile (``stlb_compact``) is the release 1.2 block at 800 MHz on an outline 15% smaller. Its function,
+ports, register map, clocks and port budgets are those of the 800 MHz block, and its pins stand on the same edges in
+the same order, so you connect it the same way, but you must place it from its own LEF in ``views/compact/``. Its
+Liberty models at SS, TT and FF are in the same folder (``make compact-views``), and ``make compact-handoff`` writes
+the GDS, netlist, SPEF and SDC into ``build/stlb_compact/handoff``. The figures below come from the tile's sign-off
+run r53 and its own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - 800 MHz tile
+     - Compact tile
+   * - Die
+     - 209.574 x 134.190 um
+     - 194.832 x 122.580 um
+   * - Die area
+     - 28,123 um\ :sup:`2`
+     - 23,883 um\ :sup:`2`
+   * - Core margin
+     - 4.32 um
+     - 1.08 um
+   * - Supply pins
+     - M9 straps every 21.6 um
+     - M9 straps every 21.6 um
+
+The pins keep their edge and their order, and each moves with the core: a pin's place along its edge is its place
+on the 800 MHz tile, less the 4.32 um margin, scaled by 0.9589 along the north and south edges and by 0.9591 along
+the east edge, plus the 1.08 um margin. The L1 pins span 79.26 to 150.54 um of the north edge, the walker pins
+55.79 to 121.50 um of the east edge, and the APB and scan pins 55.50 to 193.40 um of the south edge. The committed
+LEF gives every pin, and ``doc/outline_compact.rst`` gives the macro places. In your floorplan, the L1 TLBs and the
+walker must reach pins up to 9.6 um closer to the tile's origin than on the 800 MHz tile, and the tile's M4 and M5
+pin shapes lie 1.08 um from its core, so keep your own cells and straps at least that far from its edges.
+
+The power grid has M8 straps every 10.8 um, against 21.6 um on the 800 MHz tile, and the M9 supply pins are the same.
+The sign-off check read a static drop of 1.00% on VDD and 1.12% on VSS at the workload's power, with the macros'
+figures of the 800 MHz tile. The sign-off power check gave 7.124 mW of standard-cell power against the 9.79 mW goal.
+The own power check simulated the routed netlist with its parasitics at TT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run of the testbench
+     - Standard cells
+     - SRAM macros
+   * - Workload, both L1 ports every cycle
+     - 8.069 mW
+     - 16.17 mW
+   * - Idle, ``clk`` running
+     - 0.845 mW (10.5% of full load)
+     - 0.90 mW
+
+The port budgets count from the mean clock arrival at the port registers, which was 310.1 ps at SS and 170.9 ps at
+FF (``make compact-port-margins``), against 296 ps and 166 ps on the 1 GHz grade. The sign-off clock check read a
+port skew of 23.6 ps against its 62.5 ps limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 20 20
+
+   * - Ports
+     - Outside budget
+     - Setup left (ps)
+     - Hold left (ps)
+   * - L1 inputs
+     - 500 ps of 1,250 ps before the block
+     - 263.1
+     - 36.6
+   * - L1 outputs
+     - 500 ps of 1,250 ps after the block
+     - 303.7
+     - 24.5
+   * - Walker inputs
+     - 625 ps of 1,250 ps before the block
+     - 172.3
+     - 33.1
+   * - Walker outputs
+     - 625 ps of 1,250 ps after the block
+     - 257.8
+     - 28.2
+   * - APB inputs
+     - 5 ns of 10 ns before the block
+     - 4,262.9
+     - 24.9
+   * - APB outputs
+     - 5 ns of 10 ns after the block
+     - 4,465.2
+     - 57.7
+
+The compact tile keeps 175.4 ps of setup at sign-off, and its draws +163.0 ps to +191.6 ps. A metal-only ECO of the size of release 1.2 cost up to
+112 ps on the 800 MHz tile, so plan any later ECO on this tile against that figure.
+
 What the block does not cover
 =============================
 

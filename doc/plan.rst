@@ -1431,3 +1431,269 @@ Plan of the grade
 - Stage margins. The grade's margins come from three draws of its final flow with placer seeds 2 to 4, each signed off
   for setup slack (run r46), and are held in ``grade_1ghz/stage_margins.csv``. The final layout is the default draw,
   which is none of them.
+
+Compact tile
+============
+
+The compact tile (``stlb_compact``) is the release 1.2 block on a smaller outline, for dies that place the tile 96
+times and pay for every square micron of it that often. It has exactly the function, clocks, port budgets, macros and
+pin sides of the 800 MHz tile, and the same 1.6:1 aspect. Its die must be at most 23,904 um\ :sup:`2`, 15% below the
+28,123 um\ :sup:`2` of the 800 MHz tile. It is built from the release 1.2 RTL by the common flow in
+``build/stlb_compact``, with the settings of ``flow/compact.tcl``, and signed off under ``signoff/stlb_compact.toml``,
+which includes the locked ``signoff/stlb_compact.limits.toml``.
+
+The compact tile does not keep the 52% starting utilization of the specification. The die goal and the 52% cannot
+both hold: with the compact margin and halos, a core derived at 52% gives a die of 24,694 um\ :sup:`2`, 12.2% below
+the 800 MHz tile. The compact tile starts at 55.4% on its own 1.08 um halos, which is 61.4% if the macros are counted
+with the 2 um halos of the 800 MHz definition. The plan check holds the compact floorplan to 55.4% within one point.
+
+Outline
+-------
+
+The 800 MHz outline leaves room in three places. Its 4.32 um margin takes 2,896 um\ :sup:`2` (10% of the die), its
+2 um halos take 2,599 um\ :sup:`2`, and its rows end at 62% utilization. Of the 4,240 um\ :sup:`2` that the compact
+outline saves, the margin gives 2,215, the halos 1,223 and the rows 802.
+
+.. list-table:: Outline of the compact tile
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - 800 MHz tile
+     - Compact tile
+   * - Cells after scan replacement (um\ :sup:`2`)
+     - 6,862
+     - 6,861
+   * - Cells at the final stage (um\ :sup:`2`)
+     - 8,224 (r35)
+     - 8,000 (r53), 8,074 to 8,134 on the draws
+   * - Core margin (um)
+     - 4.32
+     - 1.08
+   * - Halo (um)
+     - 2.0
+     - 1.08
+   * - Macros with halos (um\ :sup:`2`)
+     - 12,031
+     - 10,808
+   * - Free rows beside the macros (um\ :sup:`2`)
+     - 13,196
+     - 12,394
+   * - Starting utilization
+     - 52.0%
+     - 55.4%
+   * - Final row utilization
+     - 62%
+     - 64.5% (r53), up to 65.6% on the draws
+   * - Core (um)
+     - 200.934 x 125.550
+     - 192.672 x 120.420
+   * - Aspect
+     - 1.600
+     - 1.600
+   * - Die (um)
+     - 209.574 x 134.190
+     - 194.832 x 122.580
+   * - Die area (um\ :sup:`2`)
+     - 28,123
+     - 23,883 (15.08% less)
+
+The core is 446 rows (0.27 um) by 3,568 sites (0.054 um), which is 1.6000:1. The floorplan script derives the core
+from the scan netlist at 55.4% starting utilization, as it derives the 800 MHz core at 52%, and holds the derived core
+within 1% of this frozen one.
+
+The margin holds the pins alone. Each pin is 0.084 um deep on M4 or M5, the port buffers stand in the core rows next
+to their pins, and the block has no supply ring, because the M9 straps are its supply pins and the rails end at the
+core edge. A margin of 1.08 um (four rows, twenty sites) keeps the macro grid of 0.432 by 2.16 um on the sites and the
+rows.
+
+The halo is 1.08 um. Every macro pin is on M4 at the macro's pin edge, and the router reaches it along M4 from the
+channel, above the cells. The halo keeps the rails and taps beside the macro whole, and the macro grid keeps the 1.0 um
+grid halo of the 800 MHz tile, so that the core's M5 straps still land on those rails. The pins of the main ways and
+the predictor use one M4 track in six, so their edges need nothing more than the 6 um soft blockages at the corners
+that the 800 MHz tile has. The buffer banks are different (below).
+
+Macros and channels
+-------------------
+
+The hit path runs from the four ways and the two buffer banks into one select point next to the L1 response
+registers, so the compact tile keeps the arrangement of the 800 MHz tile and shrinks its gaps. The ways stand as two
+facing pairs on the south band, the buffer banks stack east of them with their pins east, the predictor stands at the
+east edge with its pins west, and the three partial selects merge in the north band above the middle of the array.
+
+.. list-table:: Channels of the compact tile
+   :header-rows: 1
+   :widths: 20 22 18 40
+
+   * - Channel
+     - Between macros (um)
+     - Rows (um)
+     - Pins served
+   * - Compare 0
+     - 16.54
+     - 14.4
+     - 534 (ways 0 and 1, 267 each)
+   * - Compare 1
+     - 16.54
+     - 14.4
+     - 534 (ways 2 and 3, 267 each)
+   * - East strip
+     - 35.9 beside bank 1, 54.8 beside bank 0
+     - 33.7, 52.7
+     - 1,369 (banks 0 and 1, 521 each, the predictor's 139 and the 188 walker pins)
+   * - North band
+     - 23.5 tall, 11.0 over bank 0
+     - the same
+     - 280 L1 and clock pins, and the selects of all six lookup macros
+   * - South band
+     - 11.9 tall
+     - 10.8 tall
+     - 103 APB and scan pins
+
+Each compare channel keeps the 14 um of rows that the 800 MHz channels have, because that channel holds the two
+ways' tag compares. It has about 1,060 vertical tracks on M3, M5 and M7 for about 330 long nets.
+
+A buffer bank's 521 pins are not spread along its 46.8 um edge. The 256 read data pins take every M4 track from 0.06
+to 12.30 um above the bank's lower edge, and the 256 write data pins every track from 19.55 to 31.79 um. Each of those
+wires turns onto a vertical track within about 12 um of the edge. The compact floorplan therefore puts a soft
+blockage 4.32 um deep in front of each of the four 256-pin runs (212 um\ :sup:`2` in all), so that the placer keeps
+cells out of the turns. The same runs face the walker pins, 106 of which lie beside bank 0, and 25 of those inside its
+read data run.
+
+After placement repair the regions fill to 57% (south band) to 62% (north band), against 53.1% to 59.4% on the
+800 MHz tile. The north band is the fullest region at the end too, because it holds the port buffers, S1, the
+select, S3, the response registers, the clock root and the port-path hold buffers. Above bank 0 it is 11 um tall, and
+it carries the east-west wires between the east strip and the array. After hold repair at global route, one draw in
+four (seed 2) left one horizontal track over there. The compact settings let up to four overflowing tracks go on to
+detailed routing, which must end without a violation, and that draw routed clean (r51, r53).
+
+Pins
+----
+
+The pins keep their edge and their order along it. The floorplan scales each frozen place of release 1.0 about the
+core onto the compact core, puts it on the pin layer's track, and pushes it along to keep the least spacing of the
+frozen pins, two tracks (0.096 um). The table gives the spans on the compact floorplan.
+
+.. list-table:: Pin spans
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - Edge
+     - Pins
+     - 800 MHz tile
+     - Compact tile
+   * - North (M5)
+     - 280
+     - 85.84 to 160.14 um, mean pitch 0.266 um
+     - 79.26 to 150.54 um, mean pitch 0.255 um
+   * - East (M4)
+     - 188
+     - 61.36 to 129.80 um, mean pitch 0.366 um
+     - 55.79 to 121.50 um, mean pitch 0.351 um
+   * - South (M5)
+     - 103
+     - 61.07 to 204.88 um, mean pitch 1.410 um
+     - 55.50 to 193.40 um, mean pitch 1.352 um
+
+The least spacing is 0.096 um on every edge of both tiles, and most pins stand at it: 252 of the 279 gaps on the north
+edge, 114 of 187 on the east edge and 59 of 102 on the south edge. The push moves no pin more than 0.48 um. Ten north
+pins and two south pins land on the track of an M5 supply strap, which ends 0.97 um inside the die, so their wires
+leave the strap's track within the margin. On the 800 MHz tile twelve pins did so with a 4.32 um margin.
+
+Power grid
+----------
+
+The grid is the 800 MHz grid with M8 straps every 10.8 um, as on the 1 GHz grade, at an offset of 3.8 um, which
+gives 11 pairs across the core. The sign-off drop analysis loads about 30 mW at the workload (7.6 mW of cells and
+22.8 mW of macros), about 43 mA at 0.7 V. Each of the 11 M8 pairs then carries about 3.9 mA and each of the nine M9
+pairs about 4.8 mA, against 7.2 mA for each of the six M8 pairs of the 800 MHz grid. The macro figures rest on the
+typical-only SRAM views, so they are estimates.
+
+The router's grid analysis at a flat toggle rate did not rank the trials. Its worst point was the root clock gate,
+which drives the whole clock net before the tree is built, and the averages were 2.0 mV on the compact trial against
+3.7 mV on the 800 MHz placement. Sign-off measured 1.00% on VDD and 1.12% on VSS on the compact layout (r53), against
+1.27% and 1.60% on the 800 MHz tile (r35).
+
+Repair, spares and margins
+--------------------------
+
+- Repair targets. Placement repair aims at 160 ps, as on the 800 MHz tile, and every later stage at 165 ps, against
+  125 ps on the 800 MHz tile. Compact placements and trees leave 150 to 200 ps unrepaired, so the compact placement
+  and tree stages also give back the slack above their targets by downsizing and higher threshold voltage
+  (``repair_timing -recover_power``), as the global-route stage does on every tile. With the common 125 ps aim the
+  trees of four draws ended at 141 to 155 ps and the routes at 126 to 167 ps, each at its own figure, so the stage
+  errors spread by up to 34.5 ps (r51, r52). At 165 ps every stage of every draw is repaired to one figure. The
+  placed cells fall from 7,424 to 7,382 um\ :sup:`2` by the recovery, and the final cells are no larger than with
+  the 125 ps aim.
+- Hold. Hold is repaired to 25 ps at FF after the tree and on the global routes, and the ECO stage repairs any hold
+  slack under 15 ps, as at 800 MHz. Hold repair keeps the 165 ps setup target on shared paths.
+- Spares. The tile places 24 groups of 21 spare cells (504, 1.0% of the cells) by the query of the 800 MHz base. It
+  needs 24 bins below 64% density, and the compact placement has 68. On the first compact layout the tree stage's
+  hold buffers pushed the spare groups apart by up to 40 um, so the compact tile fixes every spare after placement
+  repair, and the later stages place around them.
+- Metal ECO. The tile keeps at least 60 ps of setup at sign-off for a later metal-only ECO, as the 1 GHz grade does.
+  The 165 ps target leaves about 160 ps at sign-off, which also covers the 112 ps that a patch like that of release
+  1.2 cost at 800 MHz. The ECO stage still picks its spares by their nets and not by the slack of the patch chain.
+- Stage margins. The margins come from three draws of the final compact flow with placer seeds 2 to 4, and are held
+  in ``compact/stage_margins.csv``. Their errors spread by 27.6 ps at the tree and 27.1 ps at global route, over the
+  25 ps that the check allows (r53). Every stage of every draw ends near its aim, but sign-off slack itself moves
+  from draw to draw, because the walker input paths, which set it on two draws, count their budget from a reference
+  register that the flow and sign-off each choose on their own parasitics.
+
+Outline trials
+--------------
+
+Five outlines were placed and routed globally from the release 1.2 netlist (run r50). Each trial's settings are in
+``compact/trials``. IR figures are the averages of the router's grid analysis at a flat toggle rate.
+
+.. list-table:: Outline trials (run r50)
+   :header-rows: 1
+   :widths: 8 12 10 10 12 18 30
+
+   * - Trial
+     - Die (um\ :sup:`2`)
+     - Margin (um)
+     - Halo (um)
+     - Starting utilization
+     - Global route
+     - Result
+   * - A
+     - 25,875
+     - 2.16
+     - 2.0
+     - 55.2%
+     - no overflow, +171.7 ps, 1.9 mV
+     - 8.0% below the 800 MHz die, short of the goal
+   * - B
+     - 23,883
+     - 1.08
+     - 1.08
+     - 55.4%
+     - no overflow, +197.9 ps, 2.0 mV
+     - chosen
+   * - C
+     - 23,896
+     - 0.27
+     - 2.0
+     - 58.7%
+     - not reached
+     - 6 bins free for 24 spare groups
+   * - D
+     - 23,253
+     - 1.08
+     - 1.08
+     - 58.3%
+     - not reached
+     - 18 bins free for 24 spare groups
+   * - E
+     - 23,856
+     - 0.54
+     - 1.62
+     - 57.2%
+     - no overflow, +161.1 ps, 2.2 mV
+     - the grid loses 645 vias near the macros
+
+Trial B meets the goal with the least utilization of those that do, routes without overflow, and has the most setup
+slack at global route. Trial F is B with the fixes of the review (the bank blockages, the 1.0 um grid halo, fixed
+spares and the slack recovery), which the compact settings now hold. It routed globally without overflow at
++171.4 ps.

@@ -20,10 +20,10 @@ Below 28,123 um2       8.0%         15.1%        15.0%        17.3%        15.2%
 Starting utilization   55.2%        55.4%        58.7%        58.3%        57.2%
 Spare bins free        65           68           6            18           28
 Rows after repair      60.3%        60.3%        not reached  not reached  61.7%
-Overflow               0            0                                     0
-Setup, global route    +171.7 ps    +197.9 ps                             +161.1 ps
-Hold, global route     -38.4 ps     -35.7 ps                              -43.9 ps
-IR estimate VDD, VSS   42.2, 38.2   64.0, 63.6                            199, 198
+Overflow               0            0            not reached  not reached  0
+Setup, global route    +171.7 ps    +197.9 ps    not reached  not reached  +161.1 ps
+Hold, global route     -38.4 ps     -35.7 ps     not reached  not reached  -43.9 ps
+IR estimate VDD, VSS   42.2, 38.2   64.0, 63.6   not reached  not reached  199, 198
 =====================  ===========  ===========  ===========  ===========  ===========
 
 C and D stopped at the spare stage, which needs 24 bins of 12 rows below 64% density for its groups. C keeps the
@@ -41,5 +41,10 @@ every outline: the east edge of the bank stack, where the 1,042 bank pins leave 
 banks. None overflows.
 
 B is chosen. It meets the goal with the least utilization of the trials that do, it routes without overflow, it has
-the most setup slack at global route, and its grid is whole. Its IR estimate is 2% above the base's on VDD and 1%
-above on VSS. Its placed picture is ``r50-trial-b.png``.
+the most setup slack at global route, and its grid is whole. Its placed picture is ``r50-trial-b.png``.
+
+The worst points of the IR estimate turned out not to rank the grids. On B and on trial F (B with the review's
+fixes, run afterwards with the same script) the worst point is the root clock gate, which drives the whole clock net
+before the tree is built. The average drops are 1.9 and 1.5 mV on A, 2.0 and 2.0 mV on B, 2.2 and 2.2 mV on E and
+2.0 and 2.0 mV on F, against 3.9 and 3.6 mV on the 800 MHz placement. F routed globally without overflow at
++171.4 ps. Sign-off measured the drop of the chosen outline in r51 and r53.

@@ -98,6 +98,16 @@ r48   24403c2 release,     +68.9 ps     0         +24.6 ps 0         0     8,311
               both grades                                                             both grades
 r49   c0c3676 slack, ECO   +46.8 ps     0         +15.4 ps 0         0     8,224      ECO cost 25.3 ps
               1 GHz base
+r50   07e2b5d global route +161.1 to    0         -43.9 to 0         n/a   7,377 to   outline B chosen,
+              5 outlines   +197.9 ps              -35.7 ps                 7,424      C, D short of
+                                                                                      spares
+r51   36c510d sign-off     +146.6 ps    0         +20.2 ps 0         0     7,997      SIGNOFF PASS,
+              (compact)                                                               tree spread 25.7 ps
+r52   f007dc8 slack, 3     +146.4 to    0         +13.8 to 0 or 1    0     8,046 to   spread 34.5 ps
+              draws        +170.8 ps              +19.7 ps                 8,076
+r53   5d10f18 sign-off     +175.4 ps    0         +20.4 ps 0         0     8,000      SIGNOFF PASS,
+              (compact)                                                               margins spread
+                                                                                      27.6 ps
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
@@ -135,3 +145,9 @@ and r46 are draws of the grade's flow with placer seeds 2 to 4, and r44 and r46 
 whole sign-off runs of the grade (picture ``r47-grade.png``), and r48 is the release run of both grades from a clean
 checkout. r49 is a trial metal ECO on a 1 GHz base of release 1.1, built in a scratch folder (picture
 ``r49-grade-eco.png``).
+
+Release 1.4 runs have the records ``r50-compact-trials.rst`` to ``r53-compact-signoff.rst``. r50 places and routes
+globally five candidate outlines of the compact tile, with the placed cell area in the area column. r51 and r53 are
+whole sign-off runs of the compact tile's default draw (pictures ``r51-compact.png`` and ``r53-compact.png``), each
+with placer seeds 2 to 4 of the same flow signed off for setup slack, and r52 is those draws alone for the flow
+between them. The compact runs' setup and hold columns give the default draw, or the range of the draws.
