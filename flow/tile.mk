@@ -1,14 +1,8 @@
-# Derived tiles of the release 1.2 RTL
-#
-# A derived tile is laid out by the common flow in a folder of its own, with its
-# own core clock, settings file, dont-use cells, sign-off configuration, views
-# and check folder. $(call tile_rules,PREFIX) makes the targets PREFIX-place,
-# PREFIX-early, PREFIX-handoff, PREFIX-views, PREFIX-checks, PREFIX-check-%,
-# PREFIX-port-margins, PREFIX-signoff, PREFIX-ci, PREFIX-stage-budget and
-# PREFIX-% from these variables, each named PREFIX_NAME:
-#   BUILD, DESIGN, CONFIG, PERIOD_PS, TCL, DONT_USE, VIEWS, CHECKS_DIR, MARGINS,
-#   OUTLINE_DOC, OUTLINE_TARGET
+# Derived tiles
 
+# Make the targets of one tile
+# $(call tile_rules,PREFIX) reads PREFIX_BUILD, _DESIGN, _CONFIG, _PERIOD_PS, _TCL,
+# _DONT_USE, _VIEWS, _CHECKS_DIR, _MARGINS, _OUTLINE_DOC and _OUTLINE_TARGET.
 define tile_rules
 $(1)_RTL_FILES = $$(shell python3 -c 'import json; print(" ".join(json.load(open("$$($(1)_DESIGN)"))["files"]))')
 $(1)_MAKE = $$(MAKE) --no-print-directory BUILD=$$($(1)_BUILD) CLK_PERIOD_PS=$$($(1)_PERIOD_PS) \
