@@ -67,7 +67,9 @@ What was run
 - r52 aimed the tree at 165 ps. The trees then agreed within 3.1 ps, but the routes ended 126 to 167 ps apart.
 - r53 aimed every later stage at 165 ps and signed off the tile with ``--record``. Every own check passed except
   the stage margins, which spread by 27.6 ps at the tree and 27.1 ps at global route.
-- The release run of all three tiles from a clean checkout has not been run yet.
+- r54 ran ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of ``a0dfbbf``. All three tiles rebuilt to
+  their DEFs and gave SIGNOFF PASS with faults and records all passing. The compact stage-margin check failed as in
+  r53, so the target ended with exit status 2.
 
 What was not run
 ----------------
