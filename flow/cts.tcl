@@ -198,11 +198,13 @@ set_propagated_clock [all_clocks]
 # Free the scan enable for repair
 # Functional mode holds scan_en low, which hides the shift paths from hold repair.
 unset_case_analysis [get_ports scan_en]
+set ::scan_enable_free 1
 
 # Repair setup, then hold at both corners
 # A tile may aim the tree stage above the common target (::clock_tree_target).
 set tree_target [expr {[info exists ::clock_tree_target] ? $::clock_tree_target : $::setup_target}]
 estimate_parasitics -placement
+follow_port_budgets
 repair_timing -setup -setup_margin $tree_target
 set hold_margin 25
 repair_timing -hold -hold_margin $hold_margin -setup_margin $tree_target
@@ -213,6 +215,7 @@ detailed_placement
 
 # Repair what legalization moved
 estimate_parasitics -placement
+follow_port_budgets
 repair_timing -setup -setup_margin $tree_target
 repair_timing -hold -hold_margin $hold_margin -setup_margin $tree_target
 detailed_placement

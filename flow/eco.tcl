@@ -17,6 +17,7 @@ set hold_margin 20
 # Free the scan enable for repair
 # Functional mode holds scan_en low, which hides the shift paths from hold repair.
 unset_case_analysis [get_ports scan_en]
+set ::scan_enable_free 1
 
 # Keep the routed design as it came
 # Extraction drops the router's patches, so the database is written first and
@@ -29,6 +30,7 @@ set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out_dir/stlb.spef
 read_spef $out_dir/stlb.spef
+follow_port_budgets
 set setup_wns [sta::worst_slack -max -corner ss]
 set hold_wns [sta::worst_slack -min -corner ff]
 puts "eco: start setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps"
@@ -114,6 +116,7 @@ for {set round 1} {$round <= $rounds && ($setup_wns < 0 || $hold_wns < $hold_flo
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $out_dir/stlb.spef
   read_spef $out_dir/stlb.spef
+  follow_port_budgets
   set setup_wns [sta::worst_slack -max -corner ss]
   set hold_wns [sta::worst_slack -min -corner ff]
   puts $report [format "%-6s %10.1f %10.1f %10d %6d" $round $setup_wns $hold_wns [llength [$block getInsts]] $drc_count]

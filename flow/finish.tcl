@@ -41,6 +41,7 @@ set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out_dir/stlb.spef
 read_spef $out_dir/stlb.spef
+follow_port_budgets
 
 # Time the functional mode
 set setup_wns [sta::worst_slack -max -corner ss]

@@ -48,6 +48,24 @@ read_sdc $::env(SDC_FILE)
 source $::setup(rc)
 set_dont_use $::setup(dont_use)
 
+# Read the constraints again on the parasitics just loaded
+# The port budgets count from the register nearest the mean clock arrival, and
+# the constraints pick it on whatever parasitics are loaded when they are read.
+# Read at load, before any, the pick lay up to 20 ps off the routed tree's mean,
+# so a tile that sets ::port_budgets_on_wires reads them again after each
+# estimate or extraction once the tree is built (runs/r55-compact-margins.rst).
+# A stage that frees the scan enable sets ::scan_enable_free to keep it free.
+proc follow_port_budgets {} {
+  if {![info exists ::clock_tree_built] || ![info exists ::port_budgets_on_wires] || !$::port_budgets_on_wires} {
+    return
+  }
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  if {[info exists ::scan_enable_free] && $::scan_enable_free} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
 # Aim every repair at the same setup slack
 # Repair at each stage aims here, and hold repair keeps that much setup slack, so
 # that hold buffers never spend the setup slack of a shared path. The target lies

@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 # Free the scan enable for repair
 # Functional mode holds scan_en low, which hides the shift paths from hold repair.
 unset_case_analysis [get_ports scan_en]
+set ::scan_enable_free 1
 
 # Add up the overflow in a congestion report
 proc overflow {file} {
@@ -45,6 +46,7 @@ puts "route: global route overflow $global_overflow"
 # Repair on the global routes
 set hold_margin 25
 estimate_parasitics -global_routing
+follow_port_budgets
 puts "route: global route setup [format %.1f [sta::worst_slack -max -corner ss]] ps, hold [format %.1f [sta::worst_slack -min -corner ff]] ps"
 repair_design
 repair_timing -setup -setup_margin $::setup_target
@@ -63,6 +65,7 @@ file delete $out_dir/congestion.rpt
 global_route -congestion_iterations 100 -congestion_report_file $out_dir/congestion.rpt
 set global_overflow [overflow $out_dir/congestion.rpt]
 estimate_parasitics -global_routing
+follow_port_budgets
 set global_setup [sta::worst_slack -max -corner ss]
 set global_hold [sta::worst_slack -min -corner ff]
 puts "route: after repair setup [format %.1f $global_setup] ps, hold [format %.1f $global_hold] ps, overflow $global_overflow"
@@ -96,6 +99,7 @@ set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out_dir/stlb.spef
 read_spef $out_dir/stlb.spef
+follow_port_budgets
 set setup_wns [sta::worst_slack -max -corner ss]
 set hold_wns [sta::worst_slack -min -corner ff]
 puts "route: extracted setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps"
@@ -118,6 +122,7 @@ if {$setup_wns < $repair_floor || $hold_wns < 0} {
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $out_dir/stlb.spef
   read_spef $out_dir/stlb.spef
+  follow_port_budgets
 }
 
 # Write the stage summary

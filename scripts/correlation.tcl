@@ -46,6 +46,7 @@ if {$estimate eq "global_routing"} {
   global_route
 }
 estimate_parasitics -$estimate
+follow_port_budgets
 set estimated [endpoint_slacks]
 set estimated_wns [sta::worst_slack -max -corner ss]
 puts "correlation: [dict size $estimated] endpoints, estimated WNS [format %.1f $estimated_wns] ps"
@@ -53,6 +54,7 @@ puts "correlation: [dict size $estimated] endpoints, estimated WNS [format %.1f 
 # Time again with the extracted parasitics
 puts "correlation: reading $::env(CHECK_SPEF)"
 read_spef -corner ss $::env(CHECK_SPEF)
+follow_port_budgets
 report_parasitic_annotation > $out_dir/annotation.rpt
 set extracted [endpoint_slacks]
 set extracted_wns [sta::worst_slack -max -corner ss]

@@ -6,6 +6,7 @@ source [file dirname [info script]]/../flow/load.tcl
 set_propagated_clock [all_clocks]
 read_spef -corner ss $::env(SPEF_SS)
 read_spef -corner ff $::env(SPEF_FF)
+follow_port_budgets
 file mkdir $::env(CHECK_DIR)
 
 # Give the worst slack of paths from or to some ports

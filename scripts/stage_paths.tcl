@@ -33,6 +33,7 @@ switch $::env(PARASITICS) {
     read_spef -corner ff $spef_ff
   }
 }
+follow_port_budgets
 
 # Name the class of a path
 proc path_class {path_end} {
