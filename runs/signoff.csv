@@ -65,17 +65,17 @@ stlb_compact,bench_idle_start_ns,490
 stlb_compact,bench_lookup_rate_pct,100
 stlb_compact,bench_workload_end_ns,8137.5
 stlb_compact,bench_workload_start_ns,4388.37
-stlb_compact,cell_area_um2,7999.91
+stlb_compact,cell_area_um2,8031.23
 stlb_compact,core_area_um2,23201.6
 stlb_compact,die_area_um2,23882.5
 stlb_compact,excepted_endpoints,11614
 stlb_compact,exceptions,11
-stlb_compact,hold_slack_ns,0.020423
+stlb_compact,hold_slack_ns,0.02008
 stlb_compact,max_delays_ns,11.25
 stlb_compact,period_ns,1.25
-stlb_compact,power_mw,29.8718
-stlb_compact,setup_slack_ns,0.175385
-stlb_compact,stdcell_power_mw,7.12406
+stlb_compact,power_mw,29.8785
+stlb_compact,setup_slack_ns,0.176963
+stlb_compact,stdcell_power_mw,7.13105
 stlb_compact,synth_cells,44754
 stlb_compact,timed_endpoints,37505
-stlb_compact,wire_length_um,521459
+stlb_compact,wire_length_um,522014
