@@ -430,7 +430,7 @@ Compact tile
 
 The plan of the compact tile (``doc/plan.rst``, section *Compact tile*) was reviewed against the specification's
 requirements before the tile's flow settings were fixed. The review had the outline trials of r50 and the first
-compact layouts. The plan was then changed as the fixes below state, and the covering runs are r50 to r53.
+compact layouts. The plan was then changed as the fixes below state, and the covering runs are r50 to r55.
 
 .. list-table::
    :header-rows: 1
@@ -473,48 +473,50 @@ compact layouts. The plan was then changed as the fixes below state, and the cov
        point of the flat-toggle estimate turned out to be the root clock gate before the tree, not the grid, so the
        plan gives the averages and the drop is judged at sign-off. The macro grid keeps the 800 MHz tile's 1.0 um
        grid halo.
-     - Sign-off IR drop (r51, r53)
-     - Pass. 1.00% on VDD and 1.12% on VSS (r53), against 1.27% and 1.60% on the 800 MHz tile (r35).
+     - Sign-off IR drop (r51, r53, r55)
+     - Pass. 1.02% on VDD and 1.10% on VSS (r55), against 1.27% and 1.60% on the 800 MHz tile (r35).
    * - C4
      - The plan gives the final utilization of the default draw only, and no region or bin density at the end. The
        north band loses 15% of its rows and ends near 70%.
      - medium
      - The plan gives the final figures of every draw and names the north band as the fullest region, and the
        compact placement and tree stages give back spare slack by downsizing.
-     - Final cell area of the four draws (r53)
-     - Pass. Every draw legalizes and routes. Final rows are 64.5% full on the default draw and up to 65.6% on the
-       draws.
+     - Final cell area of the four draws (r53, r55)
+     - Pass. Every draw legalizes and routes. Final rows are 64.8% full on the default draw and up to 65.9% on the
+       draws (r55).
    * - C5
      - Compact placements and trees leave more slack unrepaired than the 160 ps and 125 ps targets, so those stages
        are not repaired to a fixed figure, and their errors spread by 45 ps over the first draws, against the 25 ps
        that the stage-margin check allows.
      - medium
      - The compact placement and tree stages give back the slack above their targets, as the global-route stage
-       does, and the margins come from three draws of that flow.
-     - Stage margins from seeds 2 to 4 and the stage-margin check (r51, r52, r53)
-     - Fail. Three attempts: recovery at placement and tree (tree spread 25.7 ps, r51), the tree aimed at 165 ps
-       (placement spread 34.5 ps, r52), and every later stage aimed at 165 ps (tree 27.6 ps and global route
-       27.1 ps, r53). The final layout's stage errors are within 7.5 ps, but the margins spread over 25 ps, because
-       sign-off slack moves with the reference register of the walker input budgets. Open.
+       does, and the margins come from three draws of that flow. Every compact stage after the tree reads the
+       constraints again on its own parasitics, so that the walker budgets count from the register that sign-off
+       picks.
+     - Stage margins from seeds 2 to 4 and the stage-margin check (r51, r52, r53, r55)
+     - Pass. Recovery and 165 ps aims (r51 to r53) left the margins spread by 25.7 to 34.5 ps, because the flow
+       picked the walker budgets' reference register with no parasitics loaded. With the pick made on each stage's
+       parasitics the draws signed off within 3.0 ps, the margins spread by 15.5 ps at most, and the final
+       layout's largest stage error is 6.2 ps (r55).
    * - C6
      - The plan keeps 60 ps for a metal ECO, but a patch like that of release 1.2 cost up to 112 ps, and nothing in
        the compact settings holds the 60 ps.
      - medium
      - The plan states the slack that the 125 ps target leaves on every draw and that a patch of the release 1.2
        size fits only in the slack beyond the 60 ps.
-     - Sign-off slack of the default draw and the three draws (r53)
-     - Open in part. With every later stage aimed at 165 ps the draws sign off at +163.0 ps to +191.6 ps, above the
-       112 ps of the worst release 1.2 patch, but the ECO stage still picks spares without weighing the patch chain's
-       slack (review row G6).
+     - Sign-off slack of the default draw and the three draws (r53, r55)
+     - Open in part. With every later stage aimed at 165 ps the draws sign off at +173.4 ps to +176.4 ps (r55),
+       above the 112 ps of the worst release 1.2 patch, but the ECO stage still picks spares without weighing the
+       patch chain's slack (review row G6).
    * - C7
      - Hold at FF is thinner than on the 800 MHz tile (TNS after placement 27% worse, a sign-off hold of +16.9 ps on
        the first layout), and the worst flow paths start at ports with a minimum input delay of 0.
      - low
      - The run record gives the hold of each draw at FF in both modes and the worst hold path at sign-off with its
        parts.
-     - Sign-off slack at FF (r53)
-     - Pass. Hold is +20.4 ps at FF at sign-off, and +13.8 ps to +24.3 ps on the draws of r52 and r53. The worst
-       hold path is a scan hop through three hold buffers (r53).
+     - Sign-off slack at FF (r53, r55)
+     - Pass. Hold is +20.1 ps at FF at sign-off, and +13.6 ps to +24.3 ps on the draws of r52, r53 and r55. The
+       worst hold path is a direct hop between two LRU bits (r55).
    * - C8
      - Slips: the compare gap is 16.54 um on the macro grid, not the 16.16 um setting; the 800 MHz regions range
        from 53.1% to 59.4%; the east strip is 52.7 um of rows beside bank 0; the IR forecast rounded 1.62% up.

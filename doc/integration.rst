@@ -367,7 +367,7 @@ ports, register map, clocks and port budgets are those of the 800 MHz block, and
 the same order, so you connect it the same way, but you must place it from its own LEF in ``views/compact/``. Its
 Liberty models at SS, TT and FF are in the same folder (``make compact-views``), and ``make compact-handoff`` writes
 the GDS, netlist, SPEF and SDC into ``build/stlb_compact/handoff``. The figures below come from the tile's sign-off
-run r53 and its own checks.
+run r55 and its own checks.
 
 .. list-table::
    :header-rows: 1
@@ -398,8 +398,8 @@ walker must reach pins up to 9.6 um closer to the tile's origin than on the 800 
 pin shapes lie 1.08 um from its core, so keep your own cells and straps at least that far from its edges.
 
 The power grid has M8 straps every 10.8 um, against 21.6 um on the 800 MHz tile, and the M9 supply pins are the same.
-The sign-off check read a static drop of 1.00% on VDD and 1.12% on VSS at the workload's power, with the macros'
-figures of the 800 MHz tile. The sign-off power check gave 7.124 mW of standard-cell power against the 9.79 mW goal.
+The sign-off check read a static drop of 1.02% on VDD and 1.10% on VSS at the workload's power, with the macros'
+figures of the 800 MHz tile. The sign-off power check gave 7.131 mW of standard-cell power against the 9.79 mW goal.
 The own power check simulated the routed netlist with its parasitics at TT:
 
 .. list-table::
@@ -410,15 +410,15 @@ The own power check simulated the routed netlist with its parasitics at TT:
      - Standard cells
      - SRAM macros
    * - Workload, both L1 ports every cycle
-     - 8.069 mW
+     - 8.079 mW
      - 16.17 mW
    * - Idle, ``clk`` running
-     - 0.845 mW (10.5% of full load)
+     - 0.847 mW (10.5% of full load)
      - 0.90 mW
 
-The port budgets count from the mean clock arrival at the port registers, which was 310.1 ps at SS and 170.9 ps at
+The port budgets count from the mean clock arrival at the port registers, which was 308.9 ps at SS and 170.3 ps at
 FF (``make compact-port-margins``), against 296 ps and 166 ps on the 1 GHz grade. The sign-off clock check read a
-port skew of 23.6 ps against its 62.5 ps limit.
+port skew of 22.0 ps against its 62.5 ps limit.
 
 .. list-table::
    :header-rows: 1
@@ -430,31 +430,31 @@ port skew of 23.6 ps against its 62.5 ps limit.
      - Hold left (ps)
    * - L1 inputs
      - 500 ps of 1,250 ps before the block
-     - 263.1
-     - 36.6
+     - 266.3
+     - 37.8
    * - L1 outputs
      - 500 ps of 1,250 ps after the block
-     - 303.7
-     - 24.5
+     - 299.5
+     - 27.1
    * - Walker inputs
      - 625 ps of 1,250 ps before the block
-     - 172.3
-     - 33.1
+     - 176.8
+     - 29.9
    * - Walker outputs
      - 625 ps of 1,250 ps after the block
-     - 257.8
-     - 28.2
+     - 272.5
+     - 29.9
    * - APB inputs
      - 5 ns of 10 ns before the block
-     - 4,262.9
-     - 24.9
+     - 4,290.7
+     - 25.3
    * - APB outputs
      - 5 ns of 10 ns after the block
-     - 4,465.2
-     - 57.7
+     - 4,467.4
+     - 57.6
 
-The compact tile keeps 175.4 ps of setup at sign-off, and its draws +163.0 ps to +191.6 ps. A metal-only ECO of the size of release 1.2 cost up to
-112 ps on the 800 MHz tile, so plan any later ECO on this tile against that figure.
+The compact tile keeps 177.0 ps of setup at sign-off, and its draws +173.4 ps to +176.4 ps. A metal-only ECO of the
+size of release 1.2 cost up to 112 ps on the 800 MHz tile, so plan any later ECO on this tile against that figure.
 
 What the block does not cover
 =============================

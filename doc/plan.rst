@@ -1466,7 +1466,7 @@ outline saves, the margin gives 2,215, the halos 1,223 and the rows 802.
      - 6,861
    * - Cells at the final stage (um\ :sup:`2`)
      - 8,224 (r35)
-     - 8,000 (r53), 8,074 to 8,134 on the draws
+     - 8,031 (r55), 8,037 to 8,169 on the draws
    * - Core margin (um)
      - 4.32
      - 1.08
@@ -1484,7 +1484,7 @@ outline saves, the margin gives 2,215, the halos 1,223 and the rows 802.
      - 55.4%
    * - Final row utilization
      - 62%
-     - 64.5% (r53), up to 65.6% on the draws
+     - 64.8% (r55), up to 65.9% on the draws
    * - Core (um)
      - 200.934 x 125.550
      - 192.672 x 120.420
@@ -1611,7 +1611,7 @@ typical-only SRAM views, so they are estimates.
 
 The router's grid analysis at a flat toggle rate did not rank the trials. Its worst point was the root clock gate,
 which drives the whole clock net before the tree is built, and the averages were 2.0 mV on the compact trial against
-3.7 mV on the 800 MHz placement. Sign-off measured 1.00% on VDD and 1.12% on VSS on the compact layout (r53), against
+3.7 mV on the 800 MHz placement. Sign-off measured 1.02% on VDD and 1.10% on VSS on the compact layout (r55), against
 1.27% and 1.60% on the 800 MHz tile (r35).
 
 Repair, spares and margins
@@ -1634,11 +1634,15 @@ Repair, spares and margins
 - Metal ECO. The tile keeps at least 60 ps of setup at sign-off for a later metal-only ECO, as the 1 GHz grade does.
   The 165 ps target leaves about 160 ps at sign-off, which also covers the 112 ps that a patch like that of release
   1.2 cost at 800 MHz. The ECO stage still picks its spares by their nets and not by the slack of the patch chain.
+- Port budgets. The port budgets count from the register nearest the mean clock arrival, which the constraints
+  pick on the parasitics loaded when they are read. Read at load, with none, the pick lay up to 20 ps off the
+  routed tree's mean, and the walker input paths, which set sign-off slack on some draws, read 3.6 to 19.7 ps off
+  sign-off. Every compact stage after the tree therefore reads the constraints again after each estimate or
+  extraction (``::port_budgets_on_wires``). The released tiles keep the pick at load, so that their layouts stay
+  as released.
 - Stage margins. The margins come from three draws of the final compact flow with placer seeds 2 to 4, and are held
-  in ``compact/stage_margins.csv``. Their errors spread by 27.6 ps at the tree and 27.1 ps at global route, over the
-  25 ps that the check allows (r53). Every stage of every draw ends near its aim, but sign-off slack itself moves
-  from draw to draw, because the walker input paths, which set it on two draws, count their budget from a reference
-  register that the flow and sign-off each choose on their own parasitics.
+  in ``compact/stage_margins.csv``. The draws signed off at 173.4 to 176.4 ps, and their stage errors spread by
+  15.5 ps at most (r55), against 27.6 ps before the budgets were read on wires (r53).
 
 Outline trials
 --------------

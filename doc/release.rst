@@ -36,25 +36,29 @@ What changed
        runs, fixed spares, recovery of spare slack at placement and tree, every later stage aimed at 165 ps, and up
        to four global-route overflows left to detailed routing
      - r51, r52, r53
+   * - Every compact stage after the tree reads the constraints again after each estimate or extraction, so that the
+       port budgets count from the register that sign-off picks (``::port_budgets_on_wires``, off for the released
+       tiles). The own checks that time the compact tile do the same
+     - r55
    * - The compact tile's sign-off configuration, its views in ``views/compact`` with a ``[[rebuilt]]`` check, its
        outline table ``doc/outline_compact.rst`` and its stage-margin tables
-     - r53
+     - r55
    * - ``make signoff`` signs off all three tiles, and ``make ci`` runs the three layout flows side by side
      - the release run, CI
 
-The compact tile's figures against the 800 MHz tile (r35 and r53):
+The compact tile's figures against the 800 MHz tile (r35 and r55):
 
 ==================================  ==========  ==========
 Figure                              800 MHz     Compact
 ==================================  ==========  ==========
 Die area                            28,123 um2  23,883 um2
-Setup slack at SS                   +136.1 ps   +175.4 ps
-Hold slack at FF                    +18.4 ps    +20.4 ps
-Standard-cell power                 7.617 mW    7.124 mW
-IR drop, worst rail                 1.60%       1.12%
-SLVT share                          2.58%       3.36%
+Setup slack at SS                   +136.1 ps   +177.0 ps
+Hold slack at FF                    +18.4 ps    +20.1 ps
+Standard-cell power                 7.617 mW    7.131 mW
+IR drop, worst rail                 1.60%       1.10%
+SLVT share                          2.58%       3.52%
 Idle power of full load             8.5%        10.5%
-Final cell area                     8,224 um2   8,000 um2
+Final cell area                     8,224 um2   8,031 um2
 ==================================  ==========  ==========
 
 What was run
@@ -70,19 +74,19 @@ What was run
 - r54 ran ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of ``a0dfbbf``. All three tiles rebuilt to
   their DEFs and gave SIGNOFF PASS with faults and records all passing. The compact stage-margin check failed as in
   r53, so the target ended with exit status 2.
+- r55 found the cause of the spread. Every stage had picked the walker budgets' reference register with no
+  parasitics loaded. With the constraints read again on each stage's parasitics, seeds 2 to 4 signed off within
+  3.0 ps of each other and the margins spread by 15.5 ps at most. The default draw gave SIGNOFF PASS with
+  ``--record``, and every own check passed, the stage margins included (largest error 6.2 ps).
 
 What was not run
 ----------------
 
 - No metal-only ECO was tried on the compact tile.
-- The stage-margin check was not met on the compact tile after three attempts.
 
 Open items and limitations
 --------------------------
 
-- The compact stage margins spread over 25 ps at two stages (r53). Sign-off slack moves from draw to draw because
-  the walker input budgets count from a reference register that the flow and sign-off each choose on their own
-  parasitics (review row C5).
 - The compact tile keeps 55.4% starting utilization, not 52% (C1).
 - The ECO stage picks spares without weighing the slack of the patch chain (C6, G6).
 - Every item listed open for releases 1.3 and 1.2 stays open for the compact tile.

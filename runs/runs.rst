@@ -110,6 +110,9 @@ r53   5d10f18 sign-off     +175.4 ps    0         +20.4 ps 0         0     8,000
                                                                                       27.6 ps
 r54   a0dfbbf release,     +175.4 ps    0         +20.4 ps 0         0     8,000      SIGNOFF PASS,
               three tiles                                                             all three tiles
+r55   1175969 sign-off     +177.0 ps    0         +20.1 ps 0         0     8,031      SIGNOFF PASS,
+              (compact)                                                               margins spread
+                                                                                      15.5 ps
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
@@ -152,5 +155,7 @@ Release 1.4 runs have the records ``r50-compact-trials.rst`` to ``r53-compact-si
 globally five candidate outlines of the compact tile, with the placed cell area in the area column. r51 and r53 are
 whole sign-off runs of the compact tile's default draw (pictures ``r51-compact.png`` and ``r53-compact.png``), each
 with placer seeds 2 to 4 of the same flow signed off for setup slack, and r52 is those draws alone for the flow
-between them. r54 is the release run of all three tiles from a clean checkout. The compact runs' setup and hold
-columns give the default draw, or the range of the draws, and r54's give the compact tile.
+between them. r54 is the release run of all three tiles from a clean checkout. r55
+(``r55-compact-margins.rst``, picture ``r55-compact.png``) reads the port budgets again on each stage's parasitics,
+draws seeds 2 to 4 for the margins and signs off the default draw. The compact runs' setup and hold columns give the
+default draw, or the range of the draws, and r54's give the compact tile.
