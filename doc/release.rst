@@ -78,6 +78,9 @@ What was run
   parasitics loaded. With the constraints read again on each stage's parasitics, seeds 2 to 4 signed off within
   3.0 ps of each other and the margins spread by 15.5 ps at most. The default draw gave SIGNOFF PASS with
   ``--record``, and every own check passed, the stage margins included (largest error 6.2 ps).
+- r56 ran ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of ``2b3bf41``. All three tiles rebuilt to
+  their DEFs (the compact tile's of r55) and gave SIGNOFF PASS with faults and records all passing, and every own
+  check passed, so the target ended with exit status 0.
 
 What was not run
 ----------------

@@ -113,6 +113,8 @@ r54   a0dfbbf release,     +175.4 ps    0         +20.4 ps 0         0     8,000
 r55   1175969 sign-off     +177.0 ps    0         +20.1 ps 0         0     8,031      SIGNOFF PASS,
               (compact)                                                               margins spread
                                                                                       15.5 ps
+r56   2b3bf41 release,     +177.0 ps    0         +20.1 ps 0         0     8,031      SIGNOFF PASS,
+              three tiles                                                             all three tiles
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
@@ -157,5 +159,6 @@ whole sign-off runs of the compact tile's default draw (pictures ``r51-compact.p
 with placer seeds 2 to 4 of the same flow signed off for setup slack, and r52 is those draws alone for the flow
 between them. r54 is the release run of all three tiles from a clean checkout. r55
 (``r55-compact-margins.rst``, picture ``r55-compact.png``) reads the port budgets again on each stage's parasitics,
-draws seeds 2 to 4 for the margins and signs off the default draw. The compact runs' setup and hold columns give the
-default draw, or the range of the draws, and r54's give the compact tile.
+draws seeds 2 to 4 for the margins and signs off the default draw, and r56 (``r56-release.rst``) is the release run
+of all three tiles on that flow. The compact runs' setup and hold columns give the
+default draw, or the range of the draws, and r54's and r56's give the compact tile.
