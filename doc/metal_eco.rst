@@ -101,6 +101,119 @@ The patch is cut out of the new netlist as follows.
    counterexample joins the patterns, and the search runs again, up to six rounds. An open point or a seventh
    round stops the run.
 
+Choosing the spares
+===================
+
+Up to release 1.4 the layout stage gave each patch cell the free spare of its master nearest the base pins of its
+own nets (the *distance choice*, below under *Layout*). The choice never looked at timing. Every spare gate is of the
+weakest size, so a chain of four x1 gates in four spare groups drives three long new wires at slews of up to
+219 ps (seed 4, ``runs/r35-metal-eco.rst``), and a NAND2 spare that drives 8.6 fF of new wire gives a 148 ps slew
+(``runs/r49-grade-eco.rst``). From release 1.5 a stage of its own, ``flow/eco_choose.tcl``, chooses the spares by the
+timing of the paths through the patch, and the layout stage applies its choice.
+
+What a choice is judged on
+--------------------------
+
+A candidate assignment maps each patch cell (each gate and each new register) to one free spare of its master, and
+may put free spare buffers in front of some of the patch nets' loads. The stage judges it on the base's own final
+database, in the same timer and with the same constraints that the layout stages use:
+
+* the base's placement, its SPEF for every net that the assignment leaves alone, and the propagated clock of the
+  launch and capture registers;
+* the SS corner for setup and the FF corner for hold, with the late and early derates, the clock uncertainty and
+  the reconvergence pessimism removal of the constraints, which sign-off applies in the same way;
+* the patch connected in memory as the assignment says: the spares' pins on their nets, the moved loads on the
+  patch nets, the new register on the clock leaf nearest to its spare.
+
+Every net whose pins change (a patch net, a base net that gains a patch input or loses a moved load, the clock
+leaf of a new register) loses its SPEF and gets the router's placement estimate instead, a Steiner tree over its
+pins with the flow's per-layer resistance and capacitance. The timer then takes the new wire's load and the slew
+of the weak spare that drives it from the spare's own Liberty tables. The estimate knows no detours: after the
+layout stage routes the patch, the chain report below shows how far each path moved.
+
+The *affected pins* of an assignment are the output pins that drive a changed net and the moved load pins. A path
+that runs through none of them keeps its timing, whatever the choice. The score of an assignment is:
+
+#. its worst setup slack at SS over the paths through the affected pins, to be made as large as possible;
+#. hold at FF through the same pins as a bar: an assignment whose worst hold slack there falls below 10 ps, or
+   below the base's own worst hold slack where that is smaller, is refused;
+#. between scores within 0.5 ps of each other, the shorter total new wire (the half-perimeter of each changed
+   net's pins), then the shorter total distance of the spares from their anchors.
+
+Setup lost at sign-off is the base's worst slack less the ECO layout's, so only a path through an affected pin can
+cost it. The score therefore aims straight at the figure that the release bars (40 ps).
+
+Candidates
+----------
+
+The anchor of a patch cell is the centre of the base pins of its nets, with the moved loads counted for the net
+that they move to, as in the distance choice. Its candidates are:
+
+* the eight free spares of its master nearest to its anchor;
+* every free spare of its master in a spare group that holds a candidate of a patch cell on a shared patch net, so
+  that a chain can close in one group.
+
+Search
+------
+
+#. **Distance start.** The distance choice, made by the unchanged procedure, is scored first. The search only
+   ever takes a better score, so the result is never worse, by the estimate, than the distance choice.
+#. **Group starts.** A *chain* is a set of patch cells joined by patch nets. For each chain, the four spare groups
+   nearest its anchor that hold enough free spares of each of its masters each take the whole chain in turn, and
+   the best of these replaces the chain's cells in the current choice where that raises the score.
+#. **Moves on the worst path.** The search takes the worst setup path through the affected pins. For each patch
+   cell on it, it scores every candidate: a free spare, or an exchange with another patch cell of the same
+   master. It applies the best move that raises the score and starts again. It stops when no move on the worst
+   path helps.
+#. **Buffers.** For each patch net with more than one load whose driver is a spare gate, the search scores a free
+   spare buffer among the four nearest the centre of the loads, driving all of them. Where more loads hang on the
+   net than one buffer can drive within the slew limit of the Liberty views, the loads are split by place into two
+   halves, each behind its own buffer. A buffer that the distance choice put in is also scored removed. Each change
+   stays only where it raises the score, and the moves of step 3 then run once more.
+
+The search is bounded by a count of scored assignments (``ECO_CHOICE_EVALS``, 4,000 by default) and not by time,
+so that a run repeats exactly. A wall-clock limit (``ECO_CHOICE_SECONDS``, 900 s) stops a search that runs on
+regardless. The choice report gives the number of assignments scored, the time taken and which bound, if any, ended
+the search.
+
+Outputs and checks
+------------------
+
+The stage writes the choice as a map (``choice.tcl``): each patch cell with its spare, and each buffer with its
+spare, its net and the loads behind it. The layout stage applies a map and nothing else, so that a committed map
+rebuilds a layout exactly. ``ECO_CHOICE`` selects the map:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - ``ECO_CHOICE``
+     - Map applied by the layout stage
+   * - a file name
+     - that committed map. The default is ``eco/spare_map_r35.tcl``, the released choice of release 1.2 on the base of
+       r32, so that ``make metal-eco`` still rebuilds the released ECO layout.
+   * - ``slack``
+     - the map of ``flow/eco_choose.tcl`` on the base at hand
+   * - ``distance``
+     - the distance choice of release 1.2, made on the base at hand, for comparison
+
+A map is refused where a spare in it is not free in the base, is used twice, or has another master than its cell,
+or where a patch cell has no spare in it.
+
+For every patch the layout stage writes the chain report ``patch_chains.rpt``. For each path through the patch, the
+worst setup path through each net that the patch drives, it gives the spares on the path and their groups, the new
+wire length on the path, the estimated slack of the choice before the reroute and the slack after the stage's own
+routing and extraction.
+
+The project check of the choice (``make check-eco-choice``) reads the map, the choice report and the chain report of
+a layout. It fails where a spare is not free, of the wrong master or used twice, where the choice scores worse than
+the distance choice on the same base, or where a path through the patch keeps less slack after the stage's
+extraction than the bar ``ECO_SLACK_BAR``: the base's worst setup slack less 40 ps unless given. A small test of the
+chooser (``make eco-choose-test``, run in CI) builds a case of six cells whose best choice is known by scoring every
+assignment, and fails unless the chooser finds that choice. The distance choice misses it, and the test is seen to
+fail on it.
+
+
 Layout
 ======
 
