@@ -38,6 +38,10 @@ set fillers {}
 foreach flavour {L R SL} {
   lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
+set base_nets [dict create]
+foreach net [$block getNets] {
+  dict set base_nets [$net getName] 1
+}
 set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed $inst [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -89,6 +93,62 @@ foreach inst [$block getInsts] {
 set free_before [dict map {master insts} $free {llength $insts}]
 puts "metal_eco: free spares [dict size $free] masters, [tcl::mathop::+ {*}[dict values $free_before]] cells"
 
+# Read the spare map
+# Without a map the stage makes the distance choice of release 1.2. A map must
+# name a free spare of the right master for every patch cell, and each spare once.
+set spare_map [dict create]
+set map_buffers {}
+if {[info exists ::env(ECO_CHOICE_MAP)] && $::env(ECO_CHOICE_MAP) ne ""} {
+  source $::env(ECO_CHOICE_MAP)
+  set plan_digest [lindex [exec sha256sum $::env(PATCH_PLAN)] 0]
+  if {$eco_choice_base ne $digest || $eco_choice_plan ne $plan_digest} {
+    error "metal_eco: $::env(ECO_CHOICE_MAP) was made for another base or plan"
+  }
+  set masters [dict create]
+  foreach gate $eco_gates {
+    dict set masters [lindex $gate 0] [lindex $gate 1]
+  }
+  foreach flop $eco_flops {
+    dict set masters [lindex $flop 0] [lindex $flop 1]
+  }
+  set roles [lmap pair $eco_choice_cells {lindex $pair 0}]
+  if {[lsort $roles] ne [lsort [dict keys $masters]]} {
+    error "metal_eco: the map names cells {$roles}, the plan has {[dict keys $masters]}"
+  }
+  set seen {}
+  foreach pair [concat $eco_choice_cells [lmap buffer $eco_choice_buffers {list "[lindex $buffer 0] buffer" [lindex $buffer 1]}]] {
+    lassign $pair role spare_name
+    set inst [$block findInst $spare_name]
+    if {$inst eq "NULL" || $spare_name in $seen} {
+      error "metal_eco: the map gives $role the missing or reused spare $spare_name"
+    }
+    lappend seen $spare_name
+    set master [[$inst getMaster] getName]
+    if {[dict exists $masters $role] && [dict get $masters $role] ne $master} {
+      error "metal_eco: the map gives $role ([dict get $masters $role]) the $master spare $spare_name"
+    }
+    if {![dict exists $free $master] || $inst ni [dict get $free $master]} {
+      error "metal_eco: the map gives $role the spare $spare_name, which is not free"
+    }
+    dict set spare_map $role $inst
+  }
+  set buffered_loads {}
+  foreach buffer $eco_choice_buffers {
+    lassign $buffer net_name spare_name loads
+    if {![string match BUF* [[[$block findInst $spare_name] getMaster] getName]]} {
+      error "metal_eco: the map buffers $net_name with $spare_name, which is no buffer"
+    }
+    foreach load $loads {
+      if {$load in $buffered_loads} {
+        error "metal_eco: the map puts [join $load /] behind two buffers"
+      }
+      lappend buffered_loads $load
+    }
+  }
+  set map_buffers $eco_choice_buffers
+  puts "metal_eco: spares from $::env(ECO_CHOICE_MAP)"
+}
+
 # Place of a net by its base pins
 proc net_points {name} {
   global block
@@ -115,21 +175,25 @@ proc centroid {points} {
   return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
-# Take the nearest free spare of a master
-proc take_spare {master point} {
-  global free
+# Take the mapped spare of a cell, or else the nearest free one of its master
+proc take_spare {role master point} {
+  global free spare_map
   if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
     error "metal_eco: no free spare $master left"
   }
-  lassign $point x y
-  set best ""
-  set best_distance 0
-  foreach inst [dict get $free $master] {
-    lassign [$inst getLocation] spare_x spare_y
-    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+  if {[dict exists $spare_map $role]} {
+    set best [dict get $spare_map $role]
+  } else {
+    lassign $point x y
+    set best ""
+    set best_distance 0
+    foreach inst [dict get $free $master] {
+      lassign [$inst getLocation] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
     }
   }
   dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
@@ -228,7 +292,7 @@ foreach gate $eco_gates {
   if {![llength $points]} {
     set points $all_points
   }
-  set inst [take_spare $master [centroid $points]]
+  set inst [take_spare $name $master [centroid $points]]
   release $inst
   foreach pair $pins {
     lassign $pair pin net_name
@@ -250,7 +314,7 @@ foreach flop $eco_flops {
   if {![llength $points]} {
     set points $all_points
   }
-  set inst [take_spare $master [centroid $points]]
+  set inst [take_spare $name $master [centroid $points]]
   set spare_name [$inst getName]
   release $inst
   if {![$inst rename $name]} {
@@ -341,29 +405,61 @@ foreach move $eco_moves {
   dict lappend moved_pins $to $iterm
 }
 
-# Buffer the patch nets of many loads
-# The spare gates are of the weakest size, so a net that takes more than four
-# moved loads gets the free spare buffer nearest to those loads in front of them.
-set buffer_masters [lsearch -all -inline -glob [dict keys $free] BUF*]
-dict for {net_name iterms} $moved_pins {
-  if {[llength $iterms] <= 4} {
-    continue
-  }
-  set master ""
-  foreach candidate $buffer_masters {
-    if {[llength [dict get $free $candidate]]} {
-      set master $candidate
-      break
+# Buffer the patch nets
+# Without a map, a net that takes more than four moved loads gets the free spare
+# buffer nearest to those loads in front of them, since every spare gate is of
+# the weakest size. A map names each buffer, its net and its loads.
+set buffered_by {}
+if {![llength [dict keys $spare_map]]} {
+  set buffer_masters [lsearch -all -inline -glob [dict keys $free] BUF*]
+  dict for {net_name iterms} $moved_pins {
+    if {[llength $iterms] <= 4} {
+      continue
     }
+    set master ""
+    foreach candidate $buffer_masters {
+      if {[llength [dict get $free $candidate]]} {
+        set master $candidate
+        break
+      }
+    }
+    if {$master eq ""} {
+      puts "metal_eco: no free spare buffer for $net_name, its [llength $iterms] loads stay on the gate"
+      continue
+    }
+    set points [lmap iterm $iterms {[$iterm getInst] getLocation}]
+    set inst [take_spare - $master [centroid $points]]
+    lappend map_buffers [list $net_name [$inst getName] [lmap iterm $iterms {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    lappend buffered_by [list $net_name $inst $iterms]
   }
-  if {$master eq ""} {
-    puts "metal_eco: no free spare buffer for $net_name, its [llength $iterms] loads stay on the gate"
-    continue
+} else {
+  foreach buffer $map_buffers {
+    lassign $buffer net_name spare_name loads
+    set inst [dict get $spare_map "$net_name buffer"]
+    set master [[$inst getMaster] getName]
+    dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $inst]
+    set iterms {}
+    foreach load $loads {
+      lassign $load ref pin
+      set load_inst [$block findInst $ref]
+      if {[dict exists $spare_map $ref] && [lsearch -exact [lmap gate $eco_gates {lindex $gate 0}] $ref] >= 0} {
+        set load_inst [dict get $spare_map $ref]
+      }
+      if {$load_inst eq "NULL"} {
+        error "metal_eco: the map buffers a load of the missing cell $ref"
+      }
+      lappend iterms [$load_inst findITerm $pin]
+    }
+    lappend buffered_by [list $net_name $inst $iterms]
   }
-  set points [lmap iterm $iterms {[$iterm getInst] getLocation}]
-  set inst [take_spare $master [centroid $points]]
+}
+set buffer_count [dict create]
+foreach item $buffered_by {
+  lassign $item net_name inst iterms
   release $inst
-  set buffered [plan_net ${net_name}_buffer]
+  dict incr buffer_count $net_name
+  set index [dict get $buffer_count $net_name]
+  set buffered [plan_net [expr {$index == 1 ? "${net_name}_buffer" : "${net_name}_buffer$index"}]]
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
       $iterm connect [plan_net $net_name]
@@ -372,12 +468,24 @@ dict for {net_name iterms} $moved_pins {
     }
   }
   foreach iterm $iterms {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+      error "metal_eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on $net_name, the map is stale"
+    }
     reconnect $iterm $buffered
   }
-  lappend used [list ${net_name}_buffer [$inst getName] $master]
+  lappend used [list [$buffered getName] [$inst getName] [[$inst getMaster] getName]]
   lappend patched_insts $inst
-  puts "metal_eco: [llength $iterms] loads of $net_name behind [$inst getName] ($master)"
+  puts "metal_eco: [llength $iterms] loads of $net_name behind [$inst getName] ([[$inst getMaster] getName])"
 }
+
+# Write the applied choice as a map
+set handle [open $out_dir/choice.tcl w]
+puts $handle "# Spare map of the metal ECO"
+puts $handle [list set eco_choice_base $digest]
+puts $handle [list set eco_choice_plan [lindex [exec sha256sum $::env(PATCH_PLAN)] 0]]
+puts $handle [list set eco_choice_cells [lmap item [lrange $used 0 [expr {[llength $eco_gates] + [llength $eco_flops] - 1}]] {lrange $item 0 1}]]
+puts $handle [list set eco_choice_buffers $map_buffers]
+close $handle
 
 # Check that no cell was added, moved or resized
 set changed 0
@@ -390,6 +498,100 @@ foreach inst [$block getInsts] {
 if {$changed || [llength [$block getInsts]] != [dict size $placed]} {
   error "metal_eco: $changed cells changed in placement or master"
 }
+
+# Time each path through the patch
+# A path is the worst setup path through the driver of a net that the patch
+# drives into the base or into a new register. New wire is the wire of the nets
+# that the patch made, estimated from their pins or taken from the routing.
+proc patch_chains {routed} {
+  global block dbu eco_moves eco_flops patched_insts base_nets used
+  set spares [dict create]
+  foreach inst $patched_insts {
+    dict set spares [$inst getName] [$inst getName]
+  }
+  foreach item $used {
+    if {[dict exists $spares [lindex $item 0]]} {
+      dict set spares [lindex $item 0] [lindex $item 1]
+    }
+  }
+  set nets {}
+  foreach move $eco_moves {
+    lappend nets [lindex $move 3]
+  }
+  foreach flop $eco_flops {
+    lappend nets [lindex $flop 2] [lindex $flop 3]
+  }
+  set result [dict create]
+  foreach net_name [lsort -unique $nets] {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [sta::db_to_sta_pin $iterm]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set ends [find_timing_paths -path_delay max -corner ss -through $driver -group_path_count 1]
+    if {![llength $ends]} {
+      continue
+    }
+    set path_end [lindex $ends 0]
+    set cells {}
+    set wire 0.0
+    set seen {}
+    set start ""
+    set pins [lreverse [[$path_end path] pins]]
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set start [$inst getName]
+      }
+      if {[dict exists $spares [$inst getName]] && [$iterm isOutputSignal]} {
+        set spare [dict get $spares [$inst getName]]
+        regexp {_g(\d+)_} $spare found group
+        lappend cells "$spare:g$group"
+      }
+      set pin_net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $pin_net ne "NULL" && ![dict exists $base_nets [$pin_net getName]] && [$pin_net getName] ni $seen} {
+        lappend seen [$pin_net getName]
+        if {$routed && [$pin_net getWire] ne "NULL"} {
+          set wire [expr {$wire + [[$pin_net getWire] getLength] / double($dbu)}]
+        } else {
+          set xs {}
+          set ys {}
+          foreach net_iterm [$pin_net getITerms] {
+            lassign [[$net_iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+          }
+          set xs [lsort -integer $xs]
+          set ys [lsort -integer $ys]
+          set wire [expr {$wire + ([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+        }
+      }
+    }
+    if {$start eq ""} {
+      set start [get_full_name [lindex $pins 0]]
+    }
+    set end [get_full_name [lindex $pins end]]
+    dict set result $net_name [list [sta::time_sta_ui [$path_end slack]] $start $end $cells $wire $driver]
+  }
+  return $result
+}
+
+# Estimate the paths through the patch before routing
+dict for {name net} $touched {
+  if {[$net getSigType] ni {POWER GROUND} && ![tie_net $net]} {
+    est::estimate_parasitic_net $net
+  }
+}
+set chains_before [patch_chains 0]
 
 # Route the touched nets again
 set rerouted {}
@@ -520,6 +722,35 @@ report_checks -path_delay max -corner ss -through $patch_pins -group_path_count 
 report_checks -path_delay min -corner ff -through $patch_pins -group_path_count 3 >> $out_dir/timing_after.rpt
 set patch_setup [worst_through max ss $patch_pins]
 set patch_hold [worst_through min ff $patch_pins]
+
+# Write the chain report
+set chains_after [patch_chains 1]
+set handle [open $out_dir/patch_chains.rpt w]
+puts $handle "Paths through the patch, setup at SS"
+puts $handle ""
+puts $handle [format "%-22s %9s %9s %9s %9s %9s  %s" net est_ps routed_ps moved_ps wire_um est_um path]
+set worst_net ""
+dict for {net_name after} $chains_after {
+  lassign $after slack start end cells wire driver
+  set estimate NaN
+  set estimate_wire NaN
+  if {[dict exists $chains_before $net_name]} {
+    lassign [dict get $chains_before $net_name] estimate - - - estimate_wire
+  }
+  puts $handle [format "%-22s %9.1f %9.1f %9.1f %9.1f %9.1f  %s -> %s" $net_name $estimate $slack [expr {$slack - $estimate}] \
+    $wire $estimate_wire $start $end]
+  puts $handle [format "%-22s spares %s" "" [expr {[llength $cells] ? [join $cells " "] : "none"}]]
+  if {$worst_net eq "" || $slack < $worst_slack} {
+    set worst_net $net_name
+    set worst_slack $slack
+    set worst_driver $driver
+  }
+}
+close $handle
+if {$worst_net ne ""} {
+  report_checks -path_delay max -corner ss -through $worst_driver -fields {slew cap fanout} > $out_dir/worst_chain.rpt
+  puts "metal_eco: worst path through the patch on $worst_net, [format %.1f $worst_slack] ps"
+}
 
 # Time the shift mode
 set ::env(STLB_MODE) shift
