@@ -199,7 +199,7 @@ CI_SIGNOFF := build/signoff/ci
 # make mutant-equiv runs outside CI until it decides again.
 # The function checks judge release 1.2, and the bench also runs on release 1.1
 # under its define, since the base is built from it.
-ci: ci-function ci-xprop promote-mutants ci-layouts
+ci: ci-function ci-xprop promote-mutants ci-layouts ci-eco-choice
 
 # Run the three layout flows side by side, each at its own pinned thread count
 .PHONY: ci-layouts
@@ -320,3 +320,9 @@ release-equiv-bad: $(SETUP)
 .PHONY: release-proof
 release-proof:
 	bash tests/equiv/prove_open.sh
+
+# Tests of the ECO spare choice
+.PHONY: ci-eco-choice
+ci-eco-choice:
+	@mkdir -p $(BUILD)/check
+	$(MAKE) --no-print-directory eco-choose-test eco-choose-test-bad check-eco-choice-cases
