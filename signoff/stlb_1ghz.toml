@@ -1,4 +1,4 @@
-include = ["signoff/stlb_1ghz.limits.toml", "signoff/stlb_common.toml"]
+include = ["signoff/stlb_1ghz.limits.toml", "signoff/stlb_common.toml", "signoff/stlb_1ghz_modes.toml"]
 design = "grade_1ghz/design.json"
 
 # grade layout, another draw with -D layout=FOLDER
@@ -9,17 +9,6 @@ layout = "build/stlb_1ghz"
 synth = "$layout/synth/stlb.v"
 def = "$layout/final/stlb.def"
 gds = "$layout/final/stlb.gds"
-
-# modes at the grade's core clock
-[[mode]]
-name = "func"
-sdc = ["constraints/stlb.sdc"]
-vars = { STLB_MODE = "func", STLB_CLK_PERIOD = "1000" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/stlb.sdc"]
-vars = { STLB_MODE = "shift", STLB_CLK_PERIOD = "1000" }
 
 # directed cases for the clock gates, macro reads, valid bits and replacement
 [[extra_bench]]
