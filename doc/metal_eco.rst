@@ -48,6 +48,18 @@ at a file of your own to try the ECO on another draw.
    * - ``ECO_THREADS``
      - 4
      - Threads of synthesis and layout
+   * - ``ECO_CHOICE``
+     - ``eco/spare_map_r35.tcl``
+     - Spare map of the layout stage, or ``slack`` or ``distance`` (see *Maps and checks*)
+   * - ``ECO_CHOICE_EVALS``
+     - 4000
+     - Assignments that the spare choice may score
+   * - ``ECO_CHOICE_SECONDS``
+     - 900
+     - Wall-clock guard of the spare choice, an error when reached
+   * - ``ECO_CHOICE_BAR``
+     - 40
+     - Setup in ps that ``check-eco-choice`` lets the patch cost
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +71,13 @@ at a file of your own to try the ECO on another draw.
      - ``ECO_SYNTH/synth/stlb.v``, the release 1.2 netlist from the RTL that ``make eco-rtl`` patches
    * - ``eco-find``
      - ``ECO_BUILD/patch/``: the plan ``patch.tcl``, the report ``patch.rpt``, the patch module and its mapping
+   * - ``eco-choose``
+     - ``ECO_BUILD/patch/choice/choice.tcl`` and ``choice.rpt``, the spare choice by slack
    * - ``eco-layout``
-     - ``ECO_BUILD/final/stlb.{odb,def,v,spef}``, the chain report ``chains.rpt`` and the ECO report ``eco.rpt``
+     - ``ECO_BUILD/final/stlb.{odb,def,v,spef}``, the applied map ``choice.tcl``, the chain report
+       ``patch_chains.rpt``, the scan chain report ``chains.rpt`` and the ECO report ``eco.rpt``
+   * - ``eco-release-map``
+     - ``eco/spare_map_r35.tcl``, the released choice made again on the base of r32
    * - ``eco-gds``
      - ``ECO_BUILD/final/stlb.gds``
    * - ``eco-image``
@@ -105,18 +122,19 @@ Choosing the spares
 ===================
 
 Up to release 1.4 the layout stage gave each patch cell the free spare of its master nearest the base pins of its
-own nets (the *distance choice*, below under *Layout*). The choice never looked at timing. Every spare gate is of the
-weakest size, so a chain of four x1 gates in four spare groups drives three long new wires at slews of up to
-219 ps (seed 4, ``runs/r35-metal-eco.rst``), and a NAND2 spare that drives 8.6 fF of new wire gives a 148 ps slew
-(``runs/r49-grade-eco.rst``). From release 1.5 a stage of its own, ``flow/eco_choose.tcl``, chooses the spares by the
-timing of the paths through the patch, and the layout stage applies its choice.
+own nets (the *distance choice*). The choice never looked at timing. Every spare gate is of the weakest size, so a
+chain of four x1 gates in four spare groups drives three long new wires at slews of up to 219 ps (seed 4,
+``runs/r35-metal-eco.rst``), and a NAND2 spare that drives 8.6 fF of new wire gives a 148 ps slew
+(``runs/r49-grade-eco.rst``). From release 1.5 a stage of its own, ``flow/eco_choose.tcl`` with the procedures of
+``flow/eco_choice.tcl``, chooses the spares by the timing of the paths through the patch, and the layout stage
+applies its choice.
 
 What a choice is judged on
 --------------------------
 
 A candidate assignment maps each patch cell (each gate and each new register) to one free spare of its master, and
-may put free spare buffers in front of some of the patch nets' loads. The stage judges it on the base's own final
-database, in the same timer and with the same constraints that the layout stages use:
+may put free spare buffers in front of some loads. The stage judges it on the base's own final database, in the
+same timer and with the same constraints that the layout stages use:
 
 * the base's placement, its SPEF for every net that the assignment leaves alone, and the propagated clock of the
   launch and capture registers;
@@ -125,63 +143,71 @@ database, in the same timer and with the same constraints that the layout stages
 * the patch connected in memory as the assignment says: the spares' pins on their nets, the moved loads on the
   patch nets, the new register on the clock leaf nearest to its spare.
 
-Every net whose pins change (a patch net, a base net that gains a patch input or loses a moved load, the clock
-leaf of a new register) loses its SPEF and gets the router's placement estimate instead, a Steiner tree over its
-pins with the flow's per-layer resistance and capacitance. The timer then takes the new wire's load and the slew
-of the weak spare that drives it from the spare's own Liberty tables. The estimate knows no detours: after the
-layout stage routes the patch, the chain report below shows how far each path moved.
+Every net whose pins change (a patch net, a base net that gains a patch input or loses a moved load) loses its SPEF
+and gets the router's placement estimate instead, a Steiner tree over its pins with the flow's per-layer resistance
+and capacitance. The timer then takes the new wire's load and the slew of the weak spare that drives it from the
+spare's own Liberty tables. The estimate knows no detours, and a base net that gains one pin is estimated whole.
+The chain report below shows how far each path moved once the patch was routed and extracted.
 
-The *affected pins* of an assignment are the output pins that drive a changed net and the moved load pins. A path
-that runs through none of them keeps its timing, whatever the choice. The score of an assignment is:
+The *affected pins* of an assignment are the output pins that drive a changed net and the data pins of the
+registers on a new register's clock leaf, whose paths see the new load only through their clock. A path that runs
+through none of them keeps its timing, whatever the choice. Two scores are compared as follows:
 
-#. its worst setup slack at SS over the paths through the affected pins, to be made as large as possible;
-#. hold at FF through the same pins as a bar: an assignment whose worst hold slack there falls below 10 ps, or
-   below the base's own worst hold slack where that is smaller, is refused;
-#. between scores within 0.5 ps of each other, the shorter total new wire (the half-perimeter of each changed
-   net's pins), then the shorter total distance of the spares from their anchors.
+#. An assignment is *feasible* when its worst hold slack at FF through the affected pins is at least 10 ps (or the
+   base's worst hold slack, where that is smaller), it adds no max-slew or max-capacitance fault to the base's, and
+   its worst slew slack is at least 10% of the limit (32 ps of 320 ps), or the base's own where that is smaller.
+   A feasible assignment beats one that is not. Between two that are not, fewer faults, then more slew slack and
+   then more hold slack win.
+#. The worst setup slack at SS through the affected pins, larger is better.
+#. The worst setup slack through the patch cells themselves, counted up to the base's worst slack plus 25 ps, since
+   a base path through a changed net can be the worst one while the choice barely moves it.
+#. The shorter total new wire (the half-perimeter of each changed net's pins), then the shorter total distance of
+   the spares from their anchors.
 
-Setup lost at sign-off is the base's worst slack less the ECO layout's, so only a path through an affected pin can
-cost it. The score therefore aims straight at the figure that the release bars (40 ps).
+Slacks within 0.5 ps count as equal. Setup lost at sign-off is the base's worst slack less the ECO layout's, so only
+a path through an affected pin can cost it. The score aims at that figure, which the release bars at 40 ps.
 
 Candidates
 ----------
 
-The anchor of a patch cell is the centre of the base pins of its nets, with the moved loads counted for the net
-that they move to, as in the distance choice. Its candidates are:
+The anchor of a patch cell is the centre of the other pins on its nets in the current assignment. The spares of the
+patch cells beside it count, its own spare does not, and loads behind a buffer are represented by the buffer. Its
+candidates are:
 
 * the eight free spares of its master nearest to its anchor;
-* every free spare of its master in a spare group that holds a candidate of a patch cell on a shared patch net, so
-  that a chain can close in one group.
+* every spare of its master in the groups that hold it and the patch cells on its patch nets.
 
 Search
 ------
 
-#. **Distance start.** The distance choice, made by the unchanged procedure, is scored first. The search only
+#. **Distance start.** The distance choice, made by the release 1.2 procedure, is scored first. The search only
    ever takes a better score, so the result is never worse, by the estimate, than the distance choice.
-#. **Group starts.** A *chain* is a set of patch cells joined by patch nets. For each chain, the four spare groups
-   nearest its anchor that hold enough free spares of each of its masters each take the whole chain in turn, and
-   the best of these replaces the chain's cells in the current choice where that raises the score.
-#. **Moves on the worst path.** The search takes the worst setup path through the affected pins. For each patch
-   cell on it, it scores every candidate: a free spare, or an exchange with another patch cell of the same
-   master. It applies the best move that raises the score and starts again. It stops when no move on the worst
-   path helps.
-#. **Buffers.** For each patch net with more than one load whose driver is a spare gate, the search scores a free
-   spare buffer among the four nearest the centre of the loads, driving all of them. Where more loads hang on the
-   net than one buffer can drive within the slew limit of the Liberty views, the loads are split by place into two
-   halves, each behind its own buffer. A buffer that the distance choice put in is also scored removed. Each change
-   stays only where it raises the score, and the moves of step 3 then run once more.
+#. **Moves on the worst paths.** The search takes the worst setup path through the affected pins and the worst one
+   through the patch cells. The cells on them, and the patch cells whose inputs load a net of them, are tried on
+   each of their candidates, either a free spare or an exchange with another patch cell of the same master. Every
+   run of two to four consecutive patch cells on a path is also tried in each of the four spare groups nearest
+   the run, where a spare held by a patch cell outside the run is taken by exchange. The best move that raises the
+   score is made, and the step starts again. It stops when no move helps.
+#. **Buffers.** Every net driven by a spare gate and every base net that feeds a patch input is tried with a spare
+   buffer nearest its driver, half way and nearest its loads, in front of all its loads, of its patch loads alone
+   and of its base loads alone. A net of four loads or more is also tried with its loads split at the widest gap
+   along their longer spread, each half behind its own buffer. Every buffer already placed is tried removed.
+   Each change stays only where it raises the score.
+#. **Moves again**, as in step 2, around the buffers.
 
-The search is bounded by a count of scored assignments (``ECO_CHOICE_EVALS``, 4,000 by default) and not by time,
-so that a run repeats exactly. A wall-clock limit (``ECO_CHOICE_SECONDS``, 900 s) stops a search that runs on
-regardless. The choice report gives the number of assignments scored, the time taken and which bound, if any, ended
-the search.
+The search is bounded by a count of scored assignments (``ECO_CHOICE_EVALS``, 4,000 by default), of which step 2
+may take 40% and step 3 30%, so that the buffers are never starved. A count, unlike a time, repeats exactly. The
+wall-clock limit (``ECO_CHOICE_SECONDS``, 900 s) only guards against a search that runs on regardless, and a search
+that it stops ends the stage with an error. The choice report ``choice.rpt`` gives the score after each step, the
+number of assignments scored, the time taken and what ended the search.
 
-Outputs and checks
-------------------
+Maps and checks
+---------------
 
 The stage writes the choice as a map (``choice.tcl``): each patch cell with its spare, and each buffer with its
-spare, its net and the loads behind it. The layout stage applies a map and nothing else, so that a committed map
-rebuilds a layout exactly. ``ECO_CHOICE`` selects the map:
+net, its spare and the loads behind it, together with the checksums of the base DEF and of the patch plan. The
+layout stage applies a map and nothing else, so that a committed map rebuilds a layout exactly. ``ECO_CHOICE``
+selects it:
 
 .. list-table::
    :header-rows: 1
@@ -190,42 +216,49 @@ rebuilds a layout exactly. ``ECO_CHOICE`` selects the map:
    * - ``ECO_CHOICE``
      - Map applied by the layout stage
    * - a file name
-     - that committed map. The default is ``eco/spare_map_r35.tcl``, the released choice of release 1.2 on the base of
-       r32, so that ``make metal-eco`` still rebuilds the released ECO layout.
+     - that committed map. The default is ``eco/spare_map_r35.tcl``, the released choice of release 1.2 on the base
+       of r32, which ``make eco-release-map`` makes again. ``make metal-eco`` therefore still rebuilds the released
+       ECO layout.
    * - ``slack``
-     - the map of ``flow/eco_choose.tcl`` on the base at hand
+     - the map of ``make eco-choose`` on the base at hand
    * - ``distance``
-     - the distance choice of release 1.2, made on the base at hand, for comparison
+     - the distance choice of release 1.2, made by the layout stage itself, which writes it as a map
 
-A map is refused where a spare in it is not free in the base, is used twice, or has another master than its cell,
-or where a patch cell has no spare in it.
+The layout stage refuses a map made for another base or plan, one that gives a cell a spare that is missing, not
+free, used twice or of another master, a buffer that is not a buffer, or a load that is not on its net or sits
+behind two buffers.
 
-For every patch the layout stage writes the chain report ``patch_chains.rpt``. For each path through the patch, the
-worst setup path through each net that the patch drives, it gives the spares on the path and their groups, the new
-wire length on the path, the estimated slack of the choice before the reroute and the slack after the stage's own
-routing and extraction.
+For every patch the layout stage writes the chain report ``patch_chains.rpt``, beside ``chains.rpt`` of the scan
+chains. For each path through the patch (the worst setup path through each net that the patch drives into the
+base or into a new register) it gives the spares on the path and their groups, the new wire on the path as
+estimated and as routed, and the slack estimated before the reroute and after the stage's own routing and
+extraction. ``worst_chain.rpt`` holds the worst of these paths in full.
 
-The project check of the choice (``make check-eco-choice``) reads the map, the choice report and the chain report of
-a layout. It fails where a spare is not free, of the wrong master or used twice, where the choice scores worse than
-the distance choice on the same base, or where a path through the patch keeps less slack after the stage's
-extraction than the bar ``ECO_SLACK_BAR``: the base's worst setup slack less 40 ps unless given. A small test of the
-chooser (``make eco-choose-test``, run in CI) builds a case of six cells whose best choice is known by scoring every
-assignment, and fails unless the chooser finds that choice. The distance choice misses it, and the test is seen to
-fail on it.
+The project check of the choice, ``make check-eco-choice`` (``scripts/eco_choice_check.py``), reads an ECO layout's
+reports. It fails where a spare is used twice in the map, where the stage's worst setup slack lies more than
+``ECO_CHOICE_BAR`` (40 ps) below the base's, where a path of the chain report keeps less than the base's worst slack
+less the bar, where hold in the functional or the shift mode is negative, or where the layout has more max-slew,
+max-capacitance or fanout faults than the base. ``make check-eco-choice-cases`` runs it on the reports of the
+seed 4 draw of the 800 MHz tile and must see it fail on the distance choice.
 
+The chooser test (``make eco-choose-test``, run in CI) builds a case of a launch register with a strong driver, a
+capture register 70 um away and four spare inverters in three groups. Its best assignment, both patch inverters
+beside the capture register, is found by scoring all twelve, and the chooser must reach it. The distance choice puts
+the first inverter by its input and leaves 90 ps on the table, and ``make eco-choose-test-bad`` must see the test
+fail when it takes that choice.
 
 Layout
 ======
 
-``flow/metal_eco.tcl`` starts from the base's final database, fill included. Each patch cell takes the nearest
-free spare of its master to the base pins of its nets, where a spare is free while all its inputs sit on tie
-nets. The new register takes a spare scan flop and the name of the register in the new netlist, so that both
+``flow/metal_eco.tcl`` starts from the base's final database, fill included. Each patch cell takes its spare from
+the map, or without one the nearest free spare of its master to the base pins of its nets, where a spare is free
+while all its inputs sit on tie nets. The new register takes a spare scan flop and the name of the register in the new netlist, so that both
 equivalence checks pair it. Its clock comes from the nearest leaf net that drives the registers of its own clock
 gate, and it is stitched into the scan chain before the nearest flop on that leaf, whose scan input it takes. The
 new chain lengths are in ``chains.rpt``.
 
-A patch net that takes more than four moved loads gets the free spare buffer nearest to those loads in front
-of them, since every spare gate is of the weakest size. The touched nets lose their wires between ``global_route -start_incremental`` and ``-end_incremental``, and
+The map's buffers are then put in front of their loads. Without a map, a patch net that takes more than four
+moved loads gets the free spare buffer nearest to those loads in front of them. The touched nets lose their wires between ``global_route -start_incremental`` and ``-end_incremental``, and
 ``detailed_route`` routes them again. The stage then checks that no cell moved or changed master, and finishes as
 ``flow/finish.tcl`` does, without a new fill. After the stage, the patch finder simulates the written netlist
 against the release 1.2 netlist on every compare point and proves the points near the change once more.
