@@ -428,6 +428,17 @@ proc choice::affected_pins {nets} {
   return $pins
 }
 
+# Estimate the changed nets
+# A net whose pins change gets a cruder estimate of the timer's own at the next
+# update, which then overrides one made before it. The update is run first, so
+# that the placement estimate stands, as a second scoring of the same choice shows.
+proc choice::estimate {nets} {
+  sta::max_slew_check_slack
+  dict for {name net} $nets {
+    est::estimate_parasitic_net $net
+  }
+}
+
 # Output pins of the patch cells and buffers
 proc choice::patch_pins {} {
   variable assign
@@ -468,10 +479,8 @@ proc choice::evaluate {} {
   variable assign
   variable patch_cap
   incr evaluations
+  estimate [changed_nets]
   set nets [changed_nets]
-  dict for {name net} $nets {
-    est::estimate_parasitic_net $net
-  }
   set pins [affected_pins $nets]
   set setup [lindex [worst_through max ss $pins] 0]
   set hold [lindex [worst_through min ff $pins] 0]

@@ -586,6 +586,9 @@ proc patch_chains {routed} {
 }
 
 # Estimate the paths through the patch before routing
+# The timer's own estimate of a changed net is run first, so that the placement
+# estimate below stands, as in the spare choice.
+sta::max_slew_check_slack
 dict for {name net} $touched {
   if {[$net getSigType] ni {POWER GROUND} && ![tie_net $net]} {
     est::estimate_parasitic_net $net
