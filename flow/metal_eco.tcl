@@ -585,17 +585,6 @@ proc patch_chains {routed} {
   return $result
 }
 
-# Estimate the paths through the patch before routing
-# The timer's own estimate of a changed net is run first, so that the placement
-# estimate below stands, as in the spare choice.
-sta::max_slew_check_slack
-dict for {name net} $touched {
-  if {[$net getSigType] ni {POWER GROUND} && ![tie_net $net]} {
-    est::estimate_parasitic_net $net
-  }
-}
-set chains_before [patch_chains 0]
-
 # Route the touched nets again
 set rerouted {}
 dict for {name net} $touched {
@@ -693,6 +682,18 @@ for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} 
   puts $chain_file "chain $chain $clock length [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
 }
 close $chain_file
+
+# Estimate the paths through the patch as before the reroute
+# The estimate is made from the pins alone, so it can follow the routing, and
+# made there it cannot sway the router. The timer's own estimate of a changed
+# net is run first, so that the placement estimate stands, as in the spare choice.
+sta::max_slew_check_slack
+dict for {name net} $touched {
+  if {[$net getSigType] ni {POWER GROUND} && ![tie_net $net]} {
+    est::estimate_parasitic_net $net
+  }
+}
+set chains_before [patch_chains 0]
 
 # Extract the wires
 set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

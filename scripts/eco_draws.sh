@@ -14,10 +14,15 @@ mkdir -p "$folder"
 time_layout() {
   local out=build/signoff/$1
   shift
-  if [ -f "$out/report.json" ]; then
-    echo "eco_draws: $out already timed"
+  local def
+  def=$(echo "$@" | sed -n 's/.*-D release=\([^ ]*\).*/\1/p')
+  [ -z "$def" ] && def=$(echo "$@" | sed -n 's/.*-D layout=\([^ ]*\).*/\1/p')
+  def=$def/final/stlb.def
+  if [ -f "$out/report.json" ] && python3 -c "import json, sys; sys.exit(json.load(open('$out/report.json'))['inputs'].get('$def') != '$(sha256sum "$def" | cut -d' ' -f1)')"; then
+    echo "eco_draws: $out already timed on this DEF"
     return
   fi
+  rm -rf "$out"
   echo "eco_draws: timing $out"
   signoff run "$@" --only slack --out "$out" > "$folder/$(basename "$out").log" 2>&1 || true
   test -f "$out/report.json" || { echo "eco_draws: no report in $out"; exit 1; }
