@@ -156,8 +156,8 @@ through none of them keeps its timing, whatever the choice. Two scores are compa
 #. An assignment is *feasible* when its worst hold slack at FF through the affected pins is at least 10 ps (or the
    base's worst hold slack, where that is smaller), it adds no max-slew or max-capacitance fault to the base's, and
    its worst slew slack is at least 10% of the limit (32 ps of 320 ps), or the base's own where that is smaller.
-   A feasible assignment beats one that is not. Between two that are not, fewer faults, then more slew slack and
-   then more hold slack win.
+   A feasible assignment beats one that is not. Between two that are not, fewer faults, then more setup slack,
+   more slew slack and more hold slack win.
 #. The worst setup slack at SS through the affected pins, larger is better.
 #. The worst setup slack through the patch cells themselves, counted up to the base's worst slack plus 25 ps, since
    a base path through a changed net can be the worst one while the choice barely moves it.
@@ -190,8 +190,10 @@ Search
    score is made, and the step starts again. It stops when no move helps.
 #. **Buffers.** Every net driven by a spare gate and every base net that feeds a patch input is tried with a spare
    buffer nearest its driver, half way and nearest its loads, in front of all its loads, of its patch loads alone
-   and of its base loads alone. A net of four loads or more is also tried with its loads split at the widest gap
-   along their longer spread, each half behind its own buffer. Every buffer already placed is tried removed.
+   and of its base loads alone. The net behind a buffer is tried in the same way, so that a long run can get a
+   chain of repeaters. A net of four loads or more is also tried with its loads split at the widest gap along their
+   longer spread, each half behind its own buffer. Every buffer already placed that feeds no other buffer is tried
+   removed.
    Each change stays only where it raises the score.
 #. **Moves again**, as in step 2, around the buffers.
 

@@ -528,6 +528,9 @@ proc choice::better {score other} {
     if {$violations != $other_violations} {
       return [expr {$violations < $other_violations}]
     }
+    if {abs($setup - $other_setup) > 0.5} {
+      return [expr {$setup > $other_setup}]
+    }
     if {abs($slew - $other_slew) > 0.5} {
       return [expr {$slew > $other_slew}]
     }
@@ -1021,6 +1024,12 @@ proc choice::buffer_changes {} {
       }
     }
   }
+  # Take the nets behind buffers too, for repeaters on a long run
+  foreach buffer $buffers {
+    if {[lindex $buffer 3] ni $nets} {
+      lappend nets [lindex $buffer 3]
+    }
+  }
   foreach net_name $nets {
     if {[lsearch -index 0 $buffers $net_name] >= 0} {
       continue
@@ -1072,7 +1081,12 @@ proc choice::buffer_changes {} {
     }
   }
   for {set index 0} {$index < [llength $buffers]} {incr index} {
-    lassign [lindex $buffers $index] net_name inst loads
+    lassign [lindex $buffers $index] net_name inst loads buffered
+
+    # Keep a buffer that feeds a repeater
+    if {[lsearch -index 0 $buffers $buffered] >= 0} {
+      continue
+    }
     lappend changes [list \
       [list choice::remove_buffer $index] \
       [list choice::add_buffer_at $index $net_name $inst $loads]]
