@@ -373,8 +373,9 @@ r40. The plan was then changed as the fixes below state, and the covering runs a
      - The placement aim is 75 ps, which every draw reaches. The 60 ps target stays, and the plan states that a
        larger ECO on this grade may have to weigh slack in its choice of spares.
      - Draws r43, r44 and r46, a trial metal ECO on a 1 GHz base (r49)
-     - Open in part. The change of release 1.2, made in metal on a 1 GHz base of release 1.1, cost 25.3 ps and left
-       +46.8 ps at sign-off (r49), on one draw. The release 1.2 weakness of the spare choice stands for the grade.
+     - Pass. The ECO stage chooses spares by the slack of the paths through the patch. On four 1 GHz bases of
+       release 1.1 the change of release 1.2 cost 2.9 ps to 23.3 ps at sign-off, inside the 60 ps, against 5.9 ps to
+       28.6 ps with the distance choice (r57).
    * - G7
      - The margins may not come from the final flow, and three draws with a large spread cannot show 25 ps
        accuracy.
@@ -505,9 +506,9 @@ compact layouts. The plan was then changed as the fixes below state, and the cov
      - The plan states the slack that the 125 ps target leaves on every draw and that a patch of the release 1.2
        size fits only in the slack beyond the 60 ps.
      - Sign-off slack of the default draw and the three draws (r53, r55)
-     - Open in part. With every later stage aimed at 165 ps the draws sign off at +173.4 ps to +176.4 ps (r55),
-       above the 112 ps of the worst release 1.2 patch, but the ECO stage still picks spares without weighing the
-       patch chain's slack (review row G6).
+     - Open in part. With every later stage aimed at 165 ps the draws sign off at +173.4 ps to +176.4 ps (r55). On
+       four compact bases of release 1.1 the release 1.2 patch with the slack choice cost -0.2 ps to 35.1 ps on three
+       draws and 157.5 ps on seed 3, where it keeps +8.8 ps at sign-off (r57, ``doc/metal_eco.rst``).
    * - C7
      - Hold at FF is thinner than on the 800 MHz tile (TNS after placement 27% worse, a sign-off hold of +16.9 ps on
        the first layout), and the worst flow paths start at ports with a minimum input delay of 0.
@@ -539,3 +540,149 @@ compact layouts. The plan was then changed as the fixes below state, and the cov
        violation. The 800 MHz flows keep their limit of none.
      - Seed 2 (r51, r53)
      - Pass. Seed 2 routed with no violation. The band above bank 0 stays the tile's tightest place.
+
+Spare choice of the metal ECO
+=============================
+
+The method of choosing ECO spares by the slack of the paths through the patch (``doc/metal_eco.rst``, section
+*Choosing the spares*) was reviewed against the records of release 1.2 (r35) and of the 1 GHz trial ECO (r49), with
+the released patch and the kit's Liberty views at hand, before the stage was run on any draw. The review worked the
+seed 4 chain of release 1.2, the r49 NAND2 on 8.6 fF of new wire and a patch net of 13 clock-gate enables. The
+method was changed as the fixes below state, and the covering runs are the draws of r57 and the sign-offs of r58.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 18 18
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - Group starts by connected chains never fire: the whole release 1.2 patch is one component of 20 cells, more
+       than any spare group holds. The seed 4 chain (NAND2, two NOR2, INV) would fit one group, but is no chain by
+       that definition.
+     - high
+     - Runs of two to four consecutive patch cells on the worst paths are moved into each of the four nearest
+       groups, taking spares held by other patch cells by exchange.
+     - Chooser test, draws of r57
+     - Pass. On the seed 4 draw of the 800 MHz tile the slack choice lost 0.5 ps at sign-off against 112.1 ps for the
+       distance choice (r57).
+   * - S2
+     - On r32 the worst affected path (121.2 ps) runs through the base net ``_03300_``, which gained a patch input,
+       and holds no patch cell, so moves along it stop at once.
+     - high
+     - Patch cells whose inputs load a net of the worst path are moved too. The worst path through the patch cells
+       is a second term of the score, counted up to the base's slack plus 25 ps.
+     - Draws of r57
+     - Pass. On r32 the slack choice kept 140.8 ps at sign-off against 136.1 ps for the distance choice (r57).
+   * - S3
+     - Nothing bars a max-slew fault. The released ECO layout's own report lists 13 max-slew faults of up to 6.95 ps
+       over the 320 ps limit, at ``spare_g4_oai0/B`` and at the loads of ``_12871_``, whose net grew from 15.6 um to
+       87.4 um with a patch input. Sign-off's electrical check passed on its own extraction.
+     - high
+     - A choice must add no slew or load fault to the base's and keep 10% of the slew limit, or the base's own
+       slack where smaller. The check of the choice fails on faults added against the base.
+     - Draws of r57, ``make check-eco-choice``
+     - Pass for the new stage: no slack choice adds a fault (r57). The released ECO keeps its layout and its 13
+       flow faults, which the check of the choice reports (open item in ``doc/metal_eco.rst``).
+   * - S4
+     - The buffer step looks only near the loads and only at nets of more than one load. For the r49 NAND2 on
+       8.6 fF, a buffer by the loads leaves the wire on the NAND2, and a single-load net is never tried.
+     - high
+     - Every net driven by a spare gate and every base net feeding a patch input is tried with a buffer near its
+       driver, half way and near its loads, in front of all, the patch or the base loads.
+     - Draws of r57
+     - Pass. On the 1 GHz base of r49 the slack choice lost 23.3 ps against 28.3 ps and added no slew fault, where the
+       distance choice left faults in the stage report (r57).
+   * - S5
+     - The split of a wide net by load count mixes clusters (9 enables at x = 82 to 92 um, 2 at 154 um), and one
+       buffer in front of all loads of ``eco_fix2_p`` puts a BUFx4 between two cells of the seed 4 chain.
+     - medium
+     - Loads are split at the widest gap along their longer spread, and the patch loads and the base loads of a net
+       are tried behind a buffer apart.
+     - Draws of r57
+     - Pass. No slack choice of r57 left a slew or load fault on a wide patch net.
+   * - S6
+     - Anchors of cells with no base pins (``eco_gate_1``, ``eco_gate_8``, ``eco_gate_12``, the new register) are
+       undefined, and enables behind a buffer still pull ``eco_gate_3`` and ``eco_gate_5`` towards them.
+     - medium
+     - The anchor is the centre of the other pins on the cell's nets in the current choice, with a buffer standing
+       for its loads.
+     - Chooser test, draws of r57
+     - Pass.
+   * - S7
+     - The check reads only the chooser's own report, so its test of a worse score than the distance choice cannot
+       fail, and the paths of the chain report miss the base path that set r32's ECO slack.
+     - medium
+     - The check reads the layout stage's whole-block setup, hold and shift hold, the chain report and the
+       electrical faults against the base's, with a bar of 40 ps.
+     - ``make check-eco-choice-cases`` in CI
+     - Pass. It fails on the seed 4 distance choice of the 800 MHz tile and passes its slack choice.
+   * - S8
+     - Spare names repeat on every draw, so a map of r32 applies to another base without complaint, and buffer
+       entries are not checked.
+     - medium
+     - A map holds the checksums of its base DEF and patch plan. The layout stage refuses a mismatch, a buffer that
+       is not a buffer and a load behind two buffers.
+     - Draws of r57
+     - Pass.
+   * - S9
+     - A wall-clock bound makes the result depend on the machine's load, and the buffers come last, so a spent count
+       starves them.
+     - medium
+     - The count bounds the search, with 40% for the moves and 30% for the buffers. Reaching the time guard is an
+       error.
+     - Draws of r57
+     - Pass. No search of r57 reached the count or the clock. The searches scored 730 to 2,473 assignments in 105 s to
+       497 s.
+   * - S10
+     - A base net that gains one pin loses its SPEF and is estimated whole, and 0.5 ps is far below the estimate's
+       error.
+     - medium
+     - The patch term is counted only up to the base's slack plus 25 ps, beyond which wire decides. The whole-net
+       estimate stays and is listed.
+     - Chain reports of r57
+     - Open in part. On the compact seed 3 draw the estimate was 67 ps pessimistic on a path of 341 um of new wire (r57,
+       ``doc/metal_eco.rst``, *Limitations*).
+   * - S11
+     - Registers on the new register's clock leaf see its load only through their clock paths, which no "through"
+       query matches.
+     - low
+     - Their data pins join the affected pins.
+     - Draws of r57
+     - Pass.
+   * - S12
+     - The shift mode is not scored, though its hold differs.
+     - low
+     - The layout stage times the shift mode after routing, and the check of the choice fails on negative shift
+       hold.
+     - Draws of r57, sign-offs of r58
+     - Pass. No draw lost hold in either mode (r57).
+   * - S13
+     - Six cells fit in one group, so the test cannot tell the moves from the group starts, and it cannot show
+       candidates missing from the sets.
+     - medium
+     - The test places its best choice in one group beside the capture register and must fail on the distance
+       choice. Cases of a chain that cannot close in one group, a worst path with no patch cell, a repeater and a hold
+       refusal are not in the test.
+     - ``make eco-choose-test`` and ``eco-choose-test-bad`` in CI
+     - Open in part. The four further cases are covered only by the draws.
+   * - S14
+     - The document contradicts itself: the *Layout* and *Limitations* sections describe only the distance choice,
+       variables and targets are missing, and "chain report" names two reports.
+     - low
+     - The sections, tables and report names were brought in line.
+     - Reading of ``doc/metal_eco.rst``
+     - Pass.
+   * - S15
+     - Found in the first draws, after the review: the first scoring of a changed choice read the timer's own
+       cruder estimate of the changed nets, and a second scoring of the same choice on the 1 GHz base gave 14 slew
+       faults fewer. Estimating before routing also swayed the router and moved the released ECO off its DEF.
+     - high
+     - The timer's update runs before the placement estimate in every scoring. The layout stage estimates the patch
+       paths only after the DEF is written.
+     - Draws of r57, ``make metal-eco`` on r32
+     - Pass. Two scorings agree, and the released ECO rebuilds to DEF ``e7822a38...``.

@@ -453,8 +453,29 @@ port skew of 22.0 ps against its 62.5 ps limit.
      - 4,467.4
      - 57.6
 
-The compact tile keeps 177.0 ps of setup at sign-off, and its draws +173.4 ps to +176.4 ps. A metal-only ECO of the
-size of release 1.2 cost up to 112 ps on the 800 MHz tile, so plan any later ECO on this tile against that figure.
+The compact tile keeps 177.0 ps of setup at sign-off, and its draws +173.4 ps to +176.4 ps. See *Later metal
+ECOs* for what a change of the size of release 1.2 costs on it.
+
+Later metal ECOs
+================
+
+Every tile carries 504 spare cells in 24 groups, so a later change can be made in the metal layers alone with
+``make metal-eco`` and ``ECO_CHOICE=slack`` (``doc/metal_eco.rst``). The stage chooses the spares by the slack of
+the paths through the patch. The change of release 1.2, made in this way on four release 1.1 bases of each tile,
+cost the following setup at sign-off (run r57):
+
+==========  ======================  ======================  ==================================
+Tile        Slack choice            Distance choice         Setup the tile keeps
+==========  ======================  ======================  ==================================
+800 MHz     0.5 ps to 15.2 ps       14.3 ps to 112.1 ps     +150.5 ps on the released base
+1 GHz       2.9 ps to 23.3 ps       5.9 ps to 28.6 ps       +68.9 ps, of which 60 ps for ECOs
+Compact     -0.2 ps to 157.5 ps     30.3 ps to 417.0 ps     +177.0 ps
+==========  ======================  ======================  ==================================
+
+Plan a later ECO of that size against 25 ps on the 800 MHz tile and the 1 GHz grade. On the compact tile the cost
+depends on where placement put the loads of the change. One of four compact draws lost 157.5 ps and kept only
++8.8 ps, so time the patch on the tile's own layout with the slack choice before you commit to a metal-only change
+there.
 
 What the block does not cover
 =============================

@@ -268,27 +268,56 @@ against the release 1.2 netlist on every compare point and proves the points nea
 Results
 =======
 
-On the base of r32, ``make metal-eco`` takes about two minutes at four threads: 90 s to find, map and prove the
-patch in three rounds, 15 s for the layout stage, 20 s for the check of the written netlist, and then the GDS and the
-picture. The written DEF is the same, byte for byte, on a second run. The whole sign-off of that layout (r35) passed
-with every own check.
+On the base of r32, ``make metal-eco`` takes about two minutes at four threads with the committed map: 90 s to find,
+map and prove the patch in three rounds, 15 s for the layout stage, 20 s for the check of the written netlist, and
+then the GDS and the picture. The written DEF is the same, byte for byte, as the released one (``e7822a38...``). The
+spare choice by slack adds 105 s to 497 s (``ECO_CHOICE=slack``) and scored 730 to 2,473 assignments on the draws
+below, none of them stopped by the count or the clock.
 
-=============================  ==========  ==========  ==========  ==========
-Figure                         Base r32    Seed 2      Seed 3      Seed 4
-=============================  ==========  ==========  ==========  ==========
-Nets rerouted                  54          56          58          58
-Setup at the ECO stage (ps)    121.2       111.3       110.1       9.2
-Setup at sign-off (ps)         136.1       126.2       118.1       34.6
-Setup lost to the ECO (ps)     14.4        24.2        27.5        112.2
-=============================  ==========  ==========  ==========  ==========
+Run r57 made the release 1.2 patch on four release 1.1 bases of each tile with both choices
+(``scripts/eco_draws.sh``, table ``runs/r57-eco-draws.csv``). Each layout was timed with ``signoff run ... --only
+slack``. Setup lost is the base's sign-off setup slack at SS less the ECO layout's, in ps:
 
-Each draw used 22 spares, chosen by query from its own placement (``runs/r35-metal-eco.rst``).
+============  ============  ==========  ==========  ==========  ==========
+Tile          Choice        Draw 1      Seed 2      Seed 3      Seed 4
+============  ============  ==========  ==========  ==========  ==========
+800 MHz       distance      14.3        24.2        27.5        112.1
+800 MHz       slack         9.6         15.2        6.7         0.5
+1 GHz         distance      28.3        28.6        21.4        5.9
+1 GHz         slack         23.3        13.1        5.9         2.9
+Compact       distance      117.4       328.4       417.0       30.3
+Compact       slack         35.1        -0.2        157.5       11.5
+============  ============  ==========  ==========  ==========  ==========
+
+Draw 1 is r32 on the 800 MHz tile and the tile's default placement on the others (the 1 GHz one is the base of r49).
+The slack choice costs at most 15.2 ps on the 800 MHz tile and 23.3 ps on the 1 GHz grade, inside the 60 ps that the
+grade keeps, and adds no slew or load fault. It used 16 to 27 spares, three to five more than the distance choice,
+mostly spare buffers. Hold at FF stayed as on each base, 14.5 ps at the least. On the compact tile the distance
+choice lost 117 ps to 417 ps on three draws, because the compact placement puts the loads of the change far from
+its inputs, and the slack choice brought three of them within 40 ps.
 
 Limitations
 ===========
 
-A patch cell takes the spare nearest the pins of its own nets, and the choice does not weigh the slack of the patch
-chain. On the seed 4 draw, one chain of four x1 gates lay in four spare groups, with slews up to 219 ps, and the ECO
-cost 112 ps of setup. Setup stayed positive on every layout tried, but a larger patch or a base with less slack can
-fail timing in metal alone, and the stage then has no fix but a different choice of spares. A spare gate is always
-of the weakest size, so a patch net with many loads needs one of the spare buffers.
+The compact seed 3 draw still loses 157.5 ps with the slack choice. Setup stays positive at sign-off (+8.8 ps), but
+the draw misses the 40 ps bar, and its ECO layout has slew faults at the weak spares. Its worst path runs 341 um of
+new wire through four x1 gates and a spare buffer in two spare groups, from ``u_lookup/s3_word_q[127]`` to
+``u_array/slot_written_q[0]`` (``runs/r57-chains/c_s3.rpt``). Two attempts acted on it:
+
+#. the slack choice of the first draws (-77.5 ps at the stage), which could only place one buffer on a net and,
+   between choices that both missed the slew bar, preferred slew to setup;
+#. repeaters behind buffers and setup first between such choices (+0.6 ps at the stage, +8.8 ps at sign-off).
+
+The third cause is the estimate. It takes one mean wire resistance for every signal net, about 2.6 times that of
+M6 and M7, where the router lays long nets, and was 67 ps pessimistic on this path, so the search judges long runs
+too harshly. No attempt has acted on it yet. Bases to come would also gain from stronger spares (x2 NAND2 and NOR2, a
+third BUFx4 in each group), since every long hop of this path is driven by an x1 gate. The released bases keep their
+spare mix.
+
+The released ECO of release 1.2 keeps its layout, and with it 13 max-slew faults in the layout stage's own report,
+of up to 6.95 ps over the 320 ps limit at ``spare_g4_oai0/B`` and the loads of ``_12871_``. Sign-off's electrical
+check passes on its own extraction (r35, r59), and ``make check-eco-choice`` fails on the layout for these faults.
+
+The placement estimate of a base net that gains a patch input replaces the net's SPEF as a whole. The chooser test
+has one case. A chain that cannot close in one group, a worst path with no patch cell, a repeater and a hold refusal
+are covered only by the draws.

@@ -2,6 +2,62 @@
 Fogbow-STLB release notes
 ===========================
 
+Release 1.5
+===========
+
+Release 1.5 changes how a metal-only ECO chooses its spare cells. The function, the RTL and every released layout
+stay as they were: the 800 MHz base and ECO, the 1 GHz grade and the compact tile rebuild to DEFs ``b87ed458...``,
+``e7822a38...``, ``96948677...`` and ``3f0f5dd7...``.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Change
+     - Runs and documents
+   * - A spare choice by the slack of the paths through the patch (``make eco-choose``, ``ECO_CHOICE=slack``),
+       judged on the base's own timing with hold, slew and load bars, a bounded search of moves, runs of path cells
+       into one spare group and spare buffers, and a choice report
+     - ``doc/metal_eco.rst``, review rows S1 to S15, r57
+   * - The layout stage applies a spare map and writes the map it applied. The released choice of release 1.2 is
+       the committed map ``eco/spare_map_r35.tcl``, so the released ECO keeps its DEF
+     - r57, the release run
+   * - A chain report ``patch_chains.rpt`` of every path through the patch, estimated before the reroute and timed
+       after the stage's extraction, with the worst path in ``worst_chain.rpt``
+     - ``runs/r57-chains``
+   * - A check of an ECO layout's choice (``make check-eco-choice``), seen to fail on the seed 4 distance choice,
+       and a test of the chooser on a case whose best choice is known (``make eco-choose-test``). Both run in CI
+     - CI
+   * - Sign-off configurations for ECO draws on each tile with the ``[frozen]`` check, and ``scripts/eco_draws.sh``,
+       which builds, patches and times the draws
+     - r57, r58
+   * - Final pictures of each tile with the macros, rows and spare groups marked
+     - ``runs/r59-final-*.png``
+
+Setup lost to the release 1.2 patch at sign-off, on four release 1.1 bases of each tile (r57):
+
+==========  ======================  ======================
+Tile        Slack choice            Distance choice
+==========  ======================  ======================
+800 MHz     0.5 ps to 15.2 ps       14.3 ps to 112.1 ps
+1 GHz       2.9 ps to 23.3 ps       5.9 ps to 28.6 ps
+Compact     -0.2 ps to 157.5 ps     30.3 ps to 417.0 ps
+==========  ======================  ======================
+
+Open items and limitations
+--------------------------
+
+- The compact seed 3 draw loses 157.5 ps with the slack choice and keeps +8.8 ps at sign-off, with slew faults in
+  the ECO stage's report. Two attempts acted on it, and the third cause, the estimate's mean wire resistance, is
+  not yet acted on (``doc/metal_eco.rst``, *Limitations*).
+- The released ECO of release 1.2 keeps its layout and the 13 max-slew faults of its stage report, which sign-off's
+  electrical check does not see.
+- The chooser test has one case.
+- Every item listed open for releases 1.4, 1.3 and 1.2 stays open.
+
 Release 1.4
 ===========
 

@@ -116,5 +116,11 @@ Hold                                6.3 ps
 Slack                               +20.1 ps
 ==================================  ==========
 
+The path ends at the scan input (SI) of the second bit, so it is a hop of a scan chain, and it is the worst hold path
+of the shift mode. The functional mode times it too, because the scan input keeps its hold check while ``scan_en``
+is held at 0, and there it is also the worst. The worst hold path that ends at a data input in the functional mode
+runs from the port ``apb_paddr[6]`` to ``u_apb/hold_address_q[6]`` in the APB clock domain, at +25.5 ps
+(``timing/func/FF/hold.rpt`` of the same run, read after release 1.4).
+
 ``make compact-spare-report`` found the 504 spares free, unresized and unmoved from placement repair to the end, in
 every stage. The sign-off DRC ran on 52 of the die's 260 windows, as it samples them.
