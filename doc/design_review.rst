@@ -645,8 +645,8 @@ method was changed as the fixes below state, and the covering runs are the draws
      - The patch term is counted only up to the base's slack plus 25 ps, beyond which wire decides. The whole-net
        estimate stays and is listed.
      - Chain reports of r57
-     - Open in part. On the compact seed 3 draw the estimate was 67 ps pessimistic on a path of 341 um of new wire (r57,
-       ``doc/metal_eco.rst``, *Limitations*).
+     - Open in part. On the compact seed 3 draw the estimate was 67 ps pessimistic on a path of 341 um of new wire.
+       An estimate with the resistance of M4 and M5 made the choice 83 ps worse there (r57).
    * - S11
      - Registers on the new register's clock leaf see its load only through their clock paths, which no "through"
        query matches.

@@ -302,17 +302,19 @@ Limitations
 The compact seed 3 draw still loses 157.5 ps with the slack choice. Setup stays positive at sign-off (+8.8 ps), but
 the draw misses the 40 ps bar, and its ECO layout has slew faults at the weak spares. Its worst path runs 341 um of
 new wire through four x1 gates and a spare buffer in two spare groups, from ``u_lookup/s3_word_q[127]`` to
-``u_array/slot_written_q[0]`` (``runs/r57-chains/c_s3.rpt``). Two attempts acted on it:
+``u_array/slot_written_q[0]`` (``runs/r57-chains/c_s3.rpt``). Three attempts acted on it, each on another cause:
 
 #. the slack choice of the first draws (-77.5 ps at the stage), which could only place one buffer on a net and,
    between choices that both missed the slew bar, preferred slew to setup;
-#. repeaters behind buffers and setup first between such choices (+0.6 ps at the stage, +8.8 ps at sign-off).
+#. repeaters behind buffers and setup first between such choices (+0.6 ps at the stage, +8.8 ps at sign-off);
+#. an estimate with the mean resistance and capacitance of M4 and M5 for every signal net, in place of the flow's
+   one mean value, which is about 2.6 times the resistance of M6 and M7 and was 67 ps pessimistic on this path
+   (-82.2 ps at the stage, with no slew fault). This trial was not committed, because it made the choice worse.
 
-The third cause is the estimate. It takes one mean wire resistance for every signal net, about 2.6 times that of
-M6 and M7, where the router lays long nets, and was 67 ps pessimistic on this path, so the search judges long runs
-too harshly. No attempt has acted on it yet. Bases to come would also gain from stronger spares (x2 NAND2 and NOR2, a
-third BUFx4 in each group), since every long hop of this path is driven by an x1 gate. The released bases keep their
-spare mix.
+The best figure is the second, a loss of 157.5 ps that keeps +8.8 ps at sign-off. What limits it is the base: the
+loads of the change lie more than 300 um from its inputs on this placement, and every long hop is driven by an x1
+spare gate or a BUFx4 spare. Bases to come would gain from stronger spares (x2 NAND2 and NOR2, a third BUFx4 in each
+group) and from a spare group beside the array's slot registers. The released bases keep their spare mix.
 
 The released ECO of release 1.2 keeps its layout, and with it 13 max-slew faults in the layout stage's own report,
 of up to 6.95 ps over the 320 ps limit at ``spare_g4_oai0/B`` and the loads of ``_12871_``. Sign-off's electrical

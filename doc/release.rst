@@ -51,8 +51,8 @@ Open items and limitations
 --------------------------
 
 - The compact seed 3 draw loses 157.5 ps with the slack choice and keeps +8.8 ps at sign-off, with slew faults in
-  the ECO stage's report. Two attempts acted on it, and the third cause, the estimate's mean wire resistance, is
-  not yet acted on (``doc/metal_eco.rst``, *Limitations*).
+  the ECO stage's report, after three attempts on three causes. Bases to come should carry stronger spares
+  (``doc/metal_eco.rst``, *Limitations*).
 - The released ECO of release 1.2 keeps its layout and the 13 max-slew faults of its stage report, which sign-off's
   electrical check does not see.
 - The chooser test has one case.

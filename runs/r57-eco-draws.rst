@@ -80,9 +80,11 @@ The first slack choice of these draws (commit ``aaa2c44``) left -77.5 ps at the 
 one buffer on a net and, between two choices that both broke the slew bar, preferred slew slack to setup. In a trial
 with repeaters alone, the last moves of the search gave up 137 ps of estimated setup for slew slack in this way. The
 commit ``00505bb`` lets the search put repeaters behind its buffers and prefers setup in that case. It brought the stage to +0.6 ps and sign-off to +8.8 ps. Every
-other draw's choice stayed as it was, so their layouts and timings carried over. The third cause, the estimate's
-single mean wire resistance, 2.6 times that of M6 and M7, was 67 ps pessimistic on this path and has not been acted
-on. The ECO stage report of this layout lists slew faults at the x1 spares.
+other draw's choice stayed as it was, so their layouts and timings carried over. A third attempt acted on the estimate, whose single mean wire resistance, 2.6 times that of M6 and M7, was 67 ps
+pessimistic on this path. With the mean resistance and capacitance of M4 and M5 in its place (a scratch copy of
+``flow/eco_choose.tcl`` with ``set_wire_rc -signal -resistance 0.0158 -capacitance 0.153``), the choice laid out to
+-82.2 ps at the stage, with no slew fault, so it was not kept. The best figure stays +0.6 ps at the stage and +8.8 ps
+at sign-off, a loss of 157.5 ps. The ECO stage report of this layout lists slew faults at the x1 spares.
 
 Not checked
 ===========
