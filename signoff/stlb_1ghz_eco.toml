@@ -1,5 +1,5 @@
 include = ["signoff/stlb_1ghz.limits.toml", "signoff/stlb_common.toml", "signoff/stlb_1ghz_modes.toml"]
-design = "eco/design.json"
+design = "grade_1ghz/design.json"
 
 # release 1.1 base of the 1 GHz grade and its metal ECO, both named with -D layout=FOLDER -D release=FOLDER
 [vars]
