@@ -51,10 +51,13 @@ Open items and limitations
 --------------------------
 
 - The compact seed 3 draw loses 157.5 ps with the slack choice and keeps +8.8 ps at sign-off, with slew faults in
-  the ECO stage's report, after three attempts on three causes. Bases to come should carry stronger spares
+  the ECO stage's report, after three attempts on three causes. Its whole sign-off fails the electrical check on
+  three pins over the slew limit (r58). Bases to come should carry stronger spares
   (``doc/metal_eco.rst``, *Limitations*).
 - The released ECO of release 1.2 keeps its layout and the 13 max-slew faults of its stage report, which sign-off's
   electrical check does not see.
+- The whole sign-off of the worst 1 GHz draw has no verdict yet. Its first run named the wrong design file and
+  failed power, IR and goals on the workload period, and the second had not finished (r58).
 - The chooser test has one case.
 - Every item listed open for releases 1.4, 1.3 and 1.2 stays open.
 

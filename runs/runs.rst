@@ -115,6 +115,17 @@ r55   1175969 sign-off     +177.0 ps    0         +20.1 ps 0         0     8,031
                                                                                       15.5 ps
 r56   2b3bf41 release,     +177.0 ps    0         +20.1 ps 0         0     8,031      SIGNOFF PASS,
               three tiles                                                             all three tiles
+r57   00505bb slack, 24    +8.8 to      0         +14.5 to 0         0     n/a        slack choice
+              ECO draws    +179.1 ps              +25.3 ps                            lost -0.2 to
+                                                                                      157.5 ps
+r58   00505bb sign-off,    +135.2 ps    0         +14.5 ps 0         0     n/a        SIGNOFF PASS
+              ECO b800_s2                                                             with frozen
+r58   00505bb sign-off,    +8.8 ps      0         +16.6 ps 0         0     n/a        SIGNOFF FAIL,
+              ECO c_s3                                                                electrical
+r59   00505bb release,     +177.0 ps    0         +20.1 ps 0         0     8,031      SIGNOFF PASS,
+              three tiles                                                             all three tiles
+CI    b60f377 CI, clean    n/a          n/a       n/a      n/a       n/a   n/a        passed in 732 s
+              clone
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
@@ -162,3 +173,11 @@ between them. r54 is the release run of all three tiles from a clean checkout. r
 draws seeds 2 to 4 for the margins and signs off the default draw, and r56 (``r56-release.rst``) is the release run
 of all three tiles on that flow. The compact runs' setup and hold columns give the
 default draw, or the range of the draws, and r54's and r56's give the compact tile.
+
+Release 1.5 runs have the records ``r57-eco-draws.rst`` to ``r59-release.rst``. r57 makes the release 1.2 patch on
+four release 1.1 bases of each tile with the distance and the slack choice of spares, and its setup and hold columns
+give the range of the slack choice's ECO layouts at sign-off (table ``r57-eco-draws.csv``, chain reports in
+``r57-chains``). r58 signs off the worst draw of each tile in full, with the ``[frozen]`` check. r59 is the release
+run of all three tiles from a clean checkout, with the final pictures ``r59-final-*.png``, and its columns give the
+compact tile. The CI row is ``.ci/run`` on a clean clone with an empty home folder, run beside the release run; no CI
+time was recorded for release 1.4.

@@ -79,3 +79,42 @@ stlb_compact,stdcell_power_mw,7.13105
 stlb_compact,synth_cells,44754
 stlb_compact,timed_endpoints,37505
 stlb_compact,wire_length_um,522014
+stlb_compact_eco,bench_cycles,3368
+stlb_compact_eco,bench_idle_end_ns,6740
+stlb_compact_eco,bench_idle_start_ns,490
+stlb_compact_eco,bench_lookup_rate_pct,100
+stlb_compact_eco,bench_workload_end_ns,8137.5
+stlb_compact_eco,bench_workload_start_ns,4388.37
+stlb_compact_eco,cell_area_um2,8067.76
+stlb_compact_eco,core_area_um2,23201.6
+stlb_compact_eco,die_area_um2,23882.5
+stlb_compact_eco,excepted_endpoints,11616
+stlb_compact_eco,exceptions,11
+stlb_compact_eco,hold_slack_ns,0.016579
+stlb_compact_eco,max_delays_ns,11.25
+stlb_compact_eco,period_ns,1.25
+stlb_compact_eco,power_mw,30.1086
+stlb_compact_eco,setup_slack_ns,0.0088
+stlb_compact_eco,stdcell_power_mw,7.35651
+stlb_compact_eco,synth_cells,44754
+stlb_compact_eco,timed_endpoints,37522
+stlb_compact_eco,wire_length_um,539004
+stlb_eco_draw,bench_cycles,3368
+stlb_eco_draw,bench_idle_end_ns,6740
+stlb_eco_draw,bench_idle_start_ns,490
+stlb_eco_draw,bench_lookup_rate_pct,100
+stlb_eco_draw,bench_workload_end_ns,8137.5
+stlb_eco_draw,bench_workload_start_ns,4388.37
+stlb_eco_draw,cell_area_um2,8104.56
+stlb_eco_draw,core_area_um2,25227.3
+stlb_eco_draw,die_area_um2,28122.7
+stlb_eco_draw,excepted_endpoints,11616
+stlb_eco_draw,exceptions,11
+stlb_eco_draw,hold_slack_ns,0.014529
+stlb_eco_draw,max_delays_ns,11.25
+stlb_eco_draw,period_ns,1.25
+stlb_eco_draw,power_mw,30.308
+stlb_eco_draw,setup_slack_ns,0.135184
+stlb_eco_draw,synth_cells,44754
+stlb_eco_draw,timed_endpoints,37522
+stlb_eco_draw,wire_length_um,560526
