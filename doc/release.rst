@@ -56,8 +56,6 @@ Open items and limitations
   (``doc/metal_eco.rst``, *Limitations*).
 - The released ECO of release 1.2 keeps its layout and the 13 max-slew faults of its stage report, which sign-off's
   electrical check does not see.
-- The whole sign-off of the worst 1 GHz draw has no verdict yet. Its first run named the wrong design file and
-  failed power, IR and goals on the workload period, and the second had not finished (r58).
 - The chooser test has one case.
 - Every item listed open for releases 1.4, 1.3 and 1.2 stays open.
 

@@ -21,7 +21,7 @@ runs with ``--record`` wrote the rows for the three configurations into ``runs/s
 Draw        Verdict                             Setup     Hold      Nets    Frozen
 ==========  ==================================  ========  ========  ======  ===============
 b800_s2     SIGNOFF PASS, 29 passed             +135.2    +14.5     61      0 changes
-g1_s1       not finished (see below)            +48.8     +15.4     47      not judged
+g1_s1       SIGNOFF PASS, 29 passed             +48.8     +15.4     48      0 changes
 c_s3        SIGNOFF FAIL, 28 passed, failed:    +8.8      +16.6     69      0 changes
             electrical
 ==========  ==================================  ========  ========  ======  ===============
@@ -45,18 +45,19 @@ it drives.
 ==============================  ============  ============  ============
 Part                            b800_s2       g1_s1         c_s3
 ==============================  ============  ============  ============
-Launch clock                    417.7         n/a           382.2
-Clock to output                 88.9          n/a           100.1
-Cells and wire                  934.2 (25)    n/a           1047.1 (14)
+Launch clock                    417.7         431.3         382.2
+Clock to output                 88.9          71.3          100.1
+Cells and wire                  934.2 (25)    760.9 (23)    1047.1 (14)
 Uncertainty                     30.0          30.0          30.0
-Reconvergence                   -23.3         n/a           -23.3
-Setup                           32.7          n/a           33.2
+Reconvergence                   -23.3         -23.8         -23.3
+Setup                           32.7          32.7          33.2
 Slack                           +135.2        +48.8         +8.8
 ==============================  ============  ============  ============
 
 On b800_s2 the worst path runs from ``u_array/slot_written_q[0]`` to ``u_array/set_group[16].lru_q[0][1]/D`` through
 base logic only. Its launching net feeds a patch input, which adds load. On c_s3 it runs through the patch, from
-``u_lookup/s3_word_q[127]`` to ``u_array/slot_written_q[0]/D``.
+``u_lookup/s3_word_q[127]`` to ``u_array/slot_written_q[0]/D``. On g1_s1 it runs from ``u_array/slot_valid_q[0]`` to
+``u_array/set_group[25].lru_q[4][1]/D`` through base logic, and its launching net feeds a patch input.
 
 The worst hold path of every draw ends at a scan input (SI) and is a hop of a scan chain, the worst hold path of the
 shift mode, which the functional mode times as well. The worst hold path that ends at a data input is named beside
@@ -67,11 +68,11 @@ Draw        Worst hold, a scan hop (shift mode)                 Slack     Worst 
 ==========  ==================================================  ========  ==================================  ========
 b800_s2     ``u_predictor/last_vpn_q[1][23]`` to                +14.5     ``apb_paddr[9]`` to                 +25.7
             ``u_missq/entry_store[1].translation_q[14]/SI``               ``u_apb/hold_address_q[9]/D``
+g1_s1       ``u_missq/s3_translation_q[27]`` to                 +15.4     ``u_walk/hold_data_q[84]`` to       +17.5
+            ``u_missq/entry_store[4].translation_q[30]/SI``               ``u_pfq/fill_word_q[31]/D``
 c_s3        ``u_missq/entry_store[0].translation_q[76]`` to     +16.6     ``apb_pwdata[1]`` to                +25.6
             ``u_missq/entry_store[3].translation_q[77]/SI``               ``u_apb/hold_write_data_q[1]/D``
 ==========  ==================================================  ========  ==================================  ========
 
-The second whole run of the 1 GHz draw, with the grade's design file, had passed 24 checks and was still in its timing
-audit when this record was written, so the 1 GHz draw has no whole sign-off verdict yet. Its first run, on the
-wrong design file, passed 26 checks and failed only power, IR and goals on the workload period. The 1 GHz row of the
-first table gives the ``--only slack`` figures of r57 and the nets that the ECO stage rerouted. The whole run stays to be repeated.
+The second whole run of the 1 GHz draw, with the grade's design file, gave SIGNOFF PASS with 29 checks. Its first run,
+on the wrong design file, had passed 26 checks and failed only power, IR and goals on the workload period.

@@ -120,6 +120,8 @@ r57   00505bb slack, 24    +8.8 to      0         +14.5 to 0         0     n/a  
                                                                                       157.5 ps
 r58   00505bb sign-off,    +135.2 ps    0         +14.5 ps 0         0     n/a        SIGNOFF PASS
               ECO b800_s2                                                             with frozen
+r58   00505bb sign-off,    +48.8 ps     0         +15.4 ps 0         0     n/a        SIGNOFF PASS
+              ECO g1_s1                                                               with frozen
 r58   00505bb sign-off,    +8.8 ps      0         +16.6 ps 0         0     n/a        SIGNOFF FAIL,
               ECO c_s3                                                                electrical
 r59   00505bb release,     +177.0 ps    0         +20.1 ps 0         0     8,031      SIGNOFF PASS,

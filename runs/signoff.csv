@@ -39,6 +39,26 @@ stlb_1ghz,stdcell_power_mw,9.50332
 stlb_1ghz,synth_cells,45580
 stlb_1ghz,timed_endpoints,37505
 stlb_1ghz,wire_length_um,559213
+stlb_1ghz_eco,bench_cycles,3450
+stlb_1ghz_eco,bench_idle_end_ns,5403
+stlb_1ghz_eco,bench_idle_start_ns,403
+stlb_1ghz_eco,bench_lookup_rate_pct,100
+stlb_1ghz_eco,bench_workload_end_ns,6748
+stlb_1ghz_eco,bench_workload_start_ns,3748.37
+stlb_1ghz_eco,cell_area_um2,8223.7
+stlb_1ghz_eco,core_area_um2,25227.3
+stlb_1ghz_eco,die_area_um2,28122.7
+stlb_1ghz_eco,excepted_endpoints,11614
+stlb_1ghz_eco,exceptions,11
+stlb_1ghz_eco,hold_slack_ns,0.015366
+stlb_1ghz_eco,max_delays_ns,11
+stlb_1ghz_eco,period_ns,1
+stlb_1ghz_eco,power_mw,37.3266
+stlb_1ghz_eco,setup_slack_ns,0.048837
+stlb_1ghz_eco,stdcell_power_mw,9.41954
+stlb_1ghz_eco,synth_cells,44754
+stlb_1ghz_eco,timed_endpoints,37521
+stlb_1ghz_eco,wire_length_um,554461
 stlb_base,bench_cycles,3368
 stlb_base,bench_idle_end_ns,6740
 stlb_base,bench_idle_start_ns,490
