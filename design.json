@@ -22,14 +22,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "stlb_tb",
-    "files": ["tb/stlb_model_pkg.sv", "tb/stlb_tb.sv"],
+    "files": [
+      "tb/stlb_model_pkg.sv",
+      "tb/stlb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -47,14 +68,28 @@
       "+test=context +seed=11",
       "+test=flush +seed=12"
     ],
-    "timescale": "1ns/1ps",
-    "defines": ["STLB_RELEASE_1_1"]
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/stlb_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/stlb.sdc"]},
-  "goal": {"figure": "bench_lookup_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/stlb.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookup_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

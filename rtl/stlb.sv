@@ -188,6 +188,7 @@ module stlb
   logic         access_error;
   logic         apb_busy;
   logic         pf_enable;
+  logic         promote_enable;
   logic [5:0]   walk_slots;
   logic [4:0]   pf_share;
   logic [1:0]   pf_threshold;
@@ -360,6 +361,7 @@ module stlb
     .missq_overflow            (missq_overflow),
     .missq_hold                (missq_hold),
     .missq_free                (missq_free),
+    .promote_enable            (promote_enable),
     .promotion_request         (promotion_request),
     .promotion_translation_out (promotion_translation),
     .promotion_buffer_way      (promotion_buffer_way),
@@ -613,6 +615,7 @@ module stlb
     .access_read_data    (access_read_data),
     .access_error        (access_error),
     .pf_enable           (pf_enable),
+    .promote_enable      (promote_enable),
     .walk_slots          (walk_slots),
     .pf_share            (pf_share),
     .pf_threshold        (pf_threshold),

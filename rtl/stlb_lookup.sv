@@ -58,6 +58,7 @@ module stlb_lookup
   input  logic         missq_overflow,
   input  logic         missq_hold,
   input  logic         missq_free,
+  input  logic         promote_enable,
   output logic         promotion_request,
   output translation_t promotion_translation_out,
   output logic [3:0]   promotion_buffer_way,
@@ -142,6 +143,7 @@ module stlb_lookup
   logic         answered;
   logic         fault;
   logic         promotion_duplicate;
+  logic         promotion_candidate;
   logic         respond;
   logic [1:0]   status;
 
@@ -371,8 +373,11 @@ module stlb_lookup
   assign buffer_parity_clear = s3_lookup_q && s3_buffer_hit_q && !parity_ok ? s3_buffer_way_q : 4'd0;
 
   // Request a promotion for a buffer hit
+  // A hit that is not promoted still trains the predictor and counts for the
+  // duplicate check of the next lookup, as a promoted one does.
   assign promotion_duplicate       = promotion_match || (s3_promotion_bypass_q && previous_promotion_q);
-  assign promotion_request         = s3_lookup_q && good_buffer && !promotion_duplicate;
+  assign promotion_candidate       = s3_lookup_q && good_buffer && !promotion_duplicate;
+  assign promotion_request         = promotion_candidate && promote_enable;
   assign promotion_translation_out = buffer_translation(s3_word_q);
   assign promotion_buffer_way      = s3_buffer_way_q;
 
@@ -380,12 +385,12 @@ module stlb_lookup
     if (!rst_n) begin
       previous_promotion_q <= 1'b0;
     end else begin
-      previous_promotion_q <= promotion_request;
+      previous_promotion_q <= promotion_candidate;
     end
   end
 
   // Train on new misses and buffer hits
-  assign event_valid = missq_allocated || promotion_request;
+  assign event_valid = missq_allocated || promotion_candidate;
   assign event_port  = s3_port_q;
   assign event_key   = request_key(s3_request_q);
 

@@ -13,6 +13,7 @@ module stlb_regs #(
   output logic [31:0] access_read_data,
   output logic        access_error,
   output logic        pf_enable,
+  output logic        promote_enable,
   output logic [5:0]  walk_slots,
   output logic [4:0]  pf_share,
   output logic [1:0]  pf_threshold,
@@ -62,6 +63,7 @@ module stlb_regs #(
   logic [31:0] read_value;
 
   logic        pf_enable_q;
+  logic        promote_enable_q;
   logic        parity_inject_q;
   logic [5:0]  walk_slots_q;
   logic [4:0]  pf_share_q;
@@ -102,7 +104,7 @@ module stlb_regs #(
     end else begin
       case (word)
         WORD_ID:           read_value = ID_VALUE;
-        WORD_CTRL:         read_value = {27'd0, parity_inject_q, 3'd0, pf_enable_q};
+        WORD_CTRL:         read_value = {27'd0, parity_inject_q, 2'd0, promote_enable_q, pf_enable_q};
         WORD_STATUS:       read_value = {10'd0, pfq_used, 4'd0, missq_used, 7'd0, flush_busy};
         WORD_WALK_SLOTS:   read_value = {26'd0, walk_slots_q};
         WORD_PF_SHARE:     read_value = {27'd0, pf_share_q};
@@ -120,6 +122,7 @@ module stlb_regs #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pf_enable_q     <= 1'b1;
+      promote_enable_q <= 1'b1;
       parity_inject_q <= 1'b0;
       walk_slots_q    <= 6'd16;
       pf_share_q      <= 5'd8;
@@ -136,6 +139,7 @@ module stlb_regs #(
         case (word)
           WORD_CTRL: begin
             pf_enable_q     <= access_write_data[0];
+            promote_enable_q <= access_write_data[1];
             parity_inject_q <= access_write_data[4];
           end
           WORD_WALK_SLOTS:   walk_slots_q   <= access_write_data[5:0];
@@ -207,6 +211,7 @@ module stlb_regs #(
   end
 
   assign pf_enable     = pf_enable_q;
+  assign promote_enable = promote_enable_q;
   assign walk_slots    = walk_slots_q;
   assign pf_share      = pf_share_q;
   assign pf_threshold  = pf_threshold_q;

@@ -46,17 +46,11 @@ package stlb_model_pkg;
   localparam logic [31:0] CTRL_PARITY_INJECT = 32'h0000_0010;
   localparam logic [31:0] CTRL_FLUSH = 32'h0000_0100;
 
-  // Release 1.1 has no PROMOTE_EN, so CTRL[1] reads 0 and every buffer hit asks for a promotion.
-`ifdef STLB_RELEASE_1_1
-  localparam bit PROMOTE_EN_PRESENT = 0;
-`else
-  localparam bit PROMOTE_EN_PRESENT = 1;
-`endif
-  localparam logic [31:0] CTRL_FIELDS = CTRL_PF_EN | CTRL_PARITY_INJECT | (PROMOTE_EN_PRESENT ? CTRL_PROMOTE_EN : '0);
+  localparam logic [31:0] CTRL_FIELDS = CTRL_PF_EN | CTRL_PARITY_INJECT | CTRL_PROMOTE_EN;
 
   // reset values and constants
   localparam logic [31:0] ID_VALUE = 32'h53544C42;
-  localparam logic [31:0] CTRL_RESET = CTRL_PF_EN | (PROMOTE_EN_PRESENT ? CTRL_PROMOTE_EN : '0);
+  localparam logic [31:0] CTRL_RESET = CTRL_PF_EN | CTRL_PROMOTE_EN;
   localparam logic [31:0] WALK_SLOTS_RESET = 32'd16;
   localparam logic [31:0] PF_SHARE_RESET = 32'd8;
   localparam logic [31:0] PF_THRESHOLD_RESET = 32'd2;
@@ -455,7 +449,7 @@ package stlb_model_pkg;
 
   // A buffer hit asks for a promotion when CTRL reads this
   function automatic bit ctrl_promotes(logic [31:0] ctrl);
-    return !PROMOTE_EN_PRESENT || (ctrl & CTRL_PROMOTE_EN) != 0;
+    return (ctrl & CTRL_PROMOTE_EN) != 0;
   endfunction
 
   function automatic string status_name(logic [1:0] status);
