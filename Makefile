@@ -150,30 +150,10 @@ equiv: $(BUILD)/repair/stlb.v
 
 # Early sign-off on the placed DEF
 early: $(BUILD)/repair/stlb.def
-	signoff run signoff/stlb_base.toml --early $(BUILD)/repair/stlb.def
+	signoff run signoff/stlb.toml --early $(BUILD)/repair/stlb.def --out build/signoff/stlb_early
 
 # Continuous integration of the flow
 ci-flow: report image check-plan check-plan-bad equiv early
-
-# Release 1.2 sources
-# The ECO's RTL is release 1.1's with the patch of eco/ applied to a copy, rebuilt
-# when either changes.
-ECO_PATCH := eco/promote_en.patch
-ECO_RTL_DIR := build/eco/rtl
-ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-.PHONY: eco-rtl
-eco-rtl: build/eco/sources.sha
-# A lock keeps layouts that start side by side from patching the copy at once.
-build/eco/sources.sha: FORCE
-	@mkdir -p $(@D)
-	@exec 9> $(@D)/.lock; flock 9; \
-	{ sha256sum $(BASE_RTL_FILES) $(ECO_PATCH); } > $@.new; \
-	if cmp -s $@.new $@ && [ -f $(ECO_RTL_DIR)/stlb.sv ]; then rm $@.new; else \
-	  rm -rf $(ECO_RTL_DIR) && mkdir -p $(ECO_RTL_DIR) && cp $(BASE_RTL_FILES) $(ECO_RTL_DIR)/ && \
-	  patch -p1 -s -d build/eco < $(ECO_PATCH) && mv $@.new $@ && echo "eco-rtl: $(ECO_PATCH) applied to $(ECO_RTL_DIR)"; fi
-
--include flow/metal_eco.mk
 
 # Clock tree, routing and finishing
 -include flow/backend.mk
@@ -197,22 +177,19 @@ CI_SIGNOFF := build/signoff/ci
 .PHONY: ci ci-function
 # The proof of mutant 19 is open on the RTL of release 1.1 (doc/release.rst), so
 # make mutant-equiv runs outside CI until it decides again.
-# The function checks judge release 1.2, and the bench also runs on release 1.1
-# under its define, since the base is built from it.
-ci: ci-function ci-xprop promote-mutants ci-layouts ci-eco-choice
+ci: ci-function ci-xprop promote-mutants ci-layouts
 
 # Run the three layout flows side by side, each at its own pinned thread count
 .PHONY: ci-layouts
-ci-layouts: eco-rtl
+ci-layouts:
 	$(MAKE) --no-print-directory -j3 --output-sync=recurse ci-flow grade-ci compact-ci
 
-ci-function: eco-rtl
+ci-function:
 	signoff run signoff/stlb.toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF)/function
-	signoff run signoff/stlb_base.toml --only design,bench --out $(CI_SIGNOFF)/base_bench
 
 .PHONY: ci-xprop
-ci-xprop: eco-rtl
-	$(MAKE) check-xprop DESIGN_JSON=eco/design.json
+ci-xprop:
+	$(MAKE) check-xprop
 
 # Whole layout and sign-off
 # make signoff rebuilds the block from the sources to GDS, runs the sign-off
@@ -224,36 +201,14 @@ SIGNOFF_ARGS ?=
 .PHONY: layout signoff
 layout: report image gds final-image
 
-# The 800 MHz release is the metal ECO on the base, so its own checks, the outline and
-# the hand-off views read the ECO's layout and the release 1.2 sources by default.
-# The 1 GHz grade and the compact tile are signed off after it, and the target fails
-# if any of the three does.
-signoff: layout metal-eco handoff
+# The 1 GHz grade and the compact tile are signed off after the 800 MHz tile, and the
+# target fails if any of the three does.
+signoff: layout handoff
 	signoff run signoff/stlb.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); status=$$?; \
-	$(MAKE) base-slack && $(MAKE) checks check-plan check-outline check-views check-base-layers; checks=$$?; \
+	$(MAKE) checks check-plan check-outline check-views; checks=$$?; \
 	$(MAKE) grade-signoff; grade=$$?; \
 	$(MAKE) compact-signoff; compact=$$?; \
 	exit $$(( status || checks || grade || compact ))
-
-# Setup slack of the base alone
-# The stage-margin check judges the base flow's stages against the base's own
-# sign-off slack, and only the ECO stage against the release.
-BASE_SLACK_OUT := build/signoff/stlb_base_slack
-.PHONY: base-slack
-base-slack: layout
-	signoff run signoff/stlb_base.toml --only slack --out $(BASE_SLACK_OUT)
-
-# Sign-off of the base layout
-# The base is release 1.1 with the spare cells, judged with the bench of release
-# 1.1. The hand-off views are those of the release, so they are not compared here.
-BASE_SIGNOFF_OUT := build/signoff/stlb_base
-BASE_CHECKS = FINAL_DIR=$(BUILD)/final CHAIN_REPORT=$(BUILD)/place/chains.rpt RELEASE_LAYOUT= DESIGN_JSON=design.json \
-  OUTLINE_DEF=$(BUILD)/final/stlb.def
-.PHONY: signoff-base
-signoff-base: layout
-	signoff run signoff/stlb_base.toml $(SIGNOFF_ARGS) --out $(BASE_SIGNOFF_OUT); status=$$?; \
-	$(MAKE) checks check-plan check-outline SIGNOFF_REPORT=$(BASE_SIGNOFF_OUT)/report.json $(BASE_CHECKS); checks=$$?; \
-	exit $$(( status || checks ))
 
 # Small picture of the routed block for the README and the run records
 runs/layout.png: $(BUILD)/final/stlb.def flow/image.tcl
@@ -320,9 +275,3 @@ release-equiv-bad: $(SETUP)
 .PHONY: release-proof
 release-proof:
 	bash tests/equiv/prove_open.sh
-
-# Tests of the ECO spare choice
-.PHONY: ci-eco-choice
-ci-eco-choice:
-	@mkdir -p $(BUILD)/check
-	$(MAKE) --no-print-directory eco-choose-test eco-choose-test-bad check-eco-choice-cases

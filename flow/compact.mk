@@ -1,11 +1,11 @@
 # Compact 800 MHz tile
 
-# The compact tile is the release 1.2 RTL at the 800 MHz core clock on a smaller
+# The compact tile is the block at the 800 MHz core clock on a smaller
 # outline, laid out by the common flow in a folder of its own with the settings
 # of flow/compact.tcl.
 COMPACT_BUILD ?= build/stlb_compact
 compact_BUILD = $(COMPACT_BUILD)
-compact_DESIGN ?= eco/design.json
+compact_DESIGN ?= design.json
 compact_CONFIG ?= signoff/stlb_compact.toml
 compact_PERIOD_PS := 1250
 compact_TCL ?= flow/compact.tcl
@@ -26,7 +26,7 @@ TRIAL ?= b
 TRIAL_BUILD = build/compact_trial/$(TRIAL)
 TRIAL_MAKE = $(MAKE) --no-print-directory COMPACT_BUILD=$(TRIAL_BUILD) compact_TCL=compact/trials/$(TRIAL).tcl
 .PHONY: compact-trial
-compact-trial: eco-rtl
+compact-trial:
 	$(TRIAL_MAKE) compact-report compact-image compact-check-plan
 	@mkdir -p $(TRIAL_BUILD)/trial
 	INPUT_DB=$(TRIAL_BUILD)/repair/stlb.odb SETUP_DIR=$(TRIAL_BUILD)/setup GRADE_TCL=compact/trials/$(TRIAL).tcl \

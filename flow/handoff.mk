@@ -1,7 +1,7 @@
 # Hand-off views
 
-HANDOFF_DIR ?= $(ECO_BUILD)/handoff
-HANDOFF_FROM ?= $(ECO_FINAL)
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_FROM ?= $(BUILD)/final
 VIEW_THREADS ?= 4
 VIEW_CORNERS := ss tt ff
 VIEW_MODES := func shift

@@ -167,3 +167,37 @@ check-eco-choice-cases:
 	@grep -q "^eco_choice: setup .*: FAIL" $(BUILD)/check/eco_choice_bad.log || \
 	  { echo "check-eco-choice-cases: no setup failure, see $(BUILD)/check/eco_choice_bad.log"; exit 1; }
 	@echo "check-eco-choice-cases: failed as expected"
+
+# Base layers of the release against the base
+# A metal-only ECO may redraw M1 to M9 and the vias above M1, and nothing below.
+BASE_GDS ?= build/stlb/final/stlb.gds
+.PHONY: check-base-layers
+check-base-layers:
+	$(call run_check,base_layers,$(PYTHON_EXE) scripts/base_layers.py --base $(BASE_GDS) --changed $(FINAL_DIR)/stlb.gds \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp)
+
+# DRC windows of the metal ECO
+# Lists the windows that hold a net or cell that the ECO changed, from the base and
+# ECO DEFs, for drc_windows.py --windows.
+ECO_WINDOWS_DIR ?= $(CHECK_DIR)/eco_windows
+ECO_WINDOWS_CASE = tests/cases/eco_windows
+.PHONY: eco-windows eco-windows-cases
+eco-windows:
+	@mkdir -p $(ECO_WINDOWS_DIR)
+	python3 scripts/eco_windows.py --base $(BUILD)/final/stlb.def --eco $(ECO_FINAL)/stlb.def \
+	  --lef $(SETUP_TECH_LEF) $(SETUP_CELL_LEFS) $(SETUP_MACRO_LEFS) --out $(ECO_WINDOWS_DIR)/windows.txt
+
+# Run it on a small pair with known windows, then on a cut-short DEF, which must fail
+eco-windows-cases:
+	@mkdir -p $(ECO_WINDOWS_DIR)
+	python3 scripts/eco_windows.py --base $(ECO_WINDOWS_CASE)/base.def --eco $(ECO_WINDOWS_CASE)/eco.def \
+	  --lef $(SETUP_TECH_LEF) $(SETUP_CELL_LEFS) --out $(ECO_WINDOWS_DIR)/case.txt
+	@diff $(ECO_WINDOWS_CASE)/expected.txt $(ECO_WINDOWS_DIR)/case.txt || \
+	  { echo "eco-windows-cases: windows differ from $(ECO_WINDOWS_CASE)/expected.txt: FAIL"; exit 1; }
+	@if python3 scripts/eco_windows.py --base $(ECO_WINDOWS_CASE)/base.def --eco $(ECO_WINDOWS_CASE)/truncated.def \
+	  --lef $(SETUP_TECH_LEF) $(SETUP_CELL_LEFS) > $(ECO_WINDOWS_DIR)/truncated.log 2>&1; then \
+	  echo "eco-windows-cases: a cut-short DEF passed: FAIL"; exit 1; \
+	fi
+	@grep "FAIL: .*cut short" $(ECO_WINDOWS_DIR)/truncated.log || \
+	  { echo "eco-windows-cases: no cut-short message, see $(ECO_WINDOWS_DIR)/truncated.log: FAIL"; exit 1; }
+	@echo "eco-windows-cases: PASS"

@@ -21,7 +21,7 @@ $(1)_CHECKS := $$($(1)_HANDOFF) FINAL_DIR=$$($(1)_BUILD)/final CHECK_SETUP=$$($(
   $(1)-calibrate-stage-margin $(1)-stage-margin-table
 
 # Placement, its plan checks and picture
-$(1)-place: eco-rtl
+$(1)-place:
 	$$($(1)_MAKE) report image
 
 # Early sign-off on the placed DEF
@@ -29,33 +29,33 @@ $(1)-early: $(1)-place
 	signoff run $$($(1)_CONFIG) --early $$($(1)_BUILD)/repair/stlb.def --out $$($(1)_EARLY_OUT)
 
 # Hand-off views of the tile, and their committed copies
-$(1)-handoff: eco-rtl
+$(1)-handoff:
 	$$($(1)_MAKE) $$($(1)_HANDOFF) handoff
 
 $(1)-views: $(1)-handoff
 	$$($(1)_MAKE) $$($(1)_HANDOFF) views
 
 # Own checks of the tile beside its sign-off
-$(1)-checks: eco-rtl
+$(1)-checks:
 	$$($(1)_MAKE) $$($(1)_CHECKS) checks check-plan check-outline check-views
 
-$(1)-check-%: eco-rtl
+$(1)-check-%:
 	$$($(1)_MAKE) $$($(1)_CHECKS) check-$$*
 
 # Stage margins of the tile from its own draws (CALIBRATION_RUNS)
-$(1)-calibrate-stage-margin $(1)-stage-margin-table: $(1)-%: eco-rtl
+$(1)-calibrate-stage-margin $(1)-stage-margin-table: $(1)-%:
 	$$($(1)_MAKE) $$($(1)_CHECKS) $$*
 
 # Outline table of the tile's documents
-$(1)-outline-table: eco-rtl
+$(1)-outline-table:
 	$$($(1)_MAKE) $$($(1)_CHECKS) outline-table
 
 # Port margins and clock arrival of the tile, for the integration guide
-$(1)-port-margins: eco-rtl
+$(1)-port-margins:
 	$$($(1)_MAKE) $$($(1)_CHECKS) port-margins
 
 # Whole layout and sign-off of the tile
-$(1)-signoff: eco-rtl
+$(1)-signoff:
 	$$($(1)_MAKE) layout
 	$$(MAKE) --no-print-directory $(1)-handoff
 	signoff run $$($(1)_CONFIG) $$(SIGNOFF_ARGS) --out $$($(1)_SIGNOFF_OUT); status=$$$$?; \
@@ -63,7 +63,7 @@ $(1)-signoff: eco-rtl
 	exit $$$$(( status || checks ))
 
 # Continuous integration of the tile's flow through placement
-$(1)-ci: eco-rtl
+$(1)-ci:
 	$$($(1)_MAKE) report image check-plan check-plan-bad equiv
 	$$(MAKE) --no-print-directory $(1)-early
 
@@ -80,7 +80,7 @@ $(1)-stage-budget:
 	@cat $$($(1)_BUILD)/budget/$$(STAGE_BUDGET_LABEL).budget
 
 # Run a target of the common flow on the tile
-$(1)-%: eco-rtl
+$(1)-%:
 	$$($(1)_MAKE) $$*
 endef
 

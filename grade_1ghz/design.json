@@ -1,24 +1,24 @@
 {
   "top": "stlb",
   "files": [
-    "build/eco/rtl/stlb_pkg.sv",
-    "build/eco/rtl/stlb_sync.sv",
-    "build/eco/rtl/stlb_rstsync.sv",
-    "build/eco/rtl/stlb_cg.sv",
-    "build/eco/rtl/stlb_sram_256x128.sv",
-    "build/eco/rtl/stlb_sram_64x256.sv",
-    "build/eco/rtl/stlb_sram_256x64.sv",
-    "build/eco/rtl/stlb_apb.sv",
-    "build/eco/rtl/stlb_regs.sv",
-    "build/eco/rtl/stlb_port.sv",
-    "build/eco/rtl/stlb_array.sv",
-    "build/eco/rtl/stlb_pfbuf.sv",
-    "build/eco/rtl/stlb_missq.sv",
-    "build/eco/rtl/stlb_pfq.sv",
-    "build/eco/rtl/stlb_predictor.sv",
-    "build/eco/rtl/stlb_walk.sv",
-    "build/eco/rtl/stlb_lookup.sv",
-    "build/eco/rtl/stlb.sv"
+    "rtl/stlb_pkg.sv",
+    "rtl/stlb_sync.sv",
+    "rtl/stlb_rstsync.sv",
+    "rtl/stlb_cg.sv",
+    "rtl/stlb_sram_256x128.sv",
+    "rtl/stlb_sram_64x256.sv",
+    "rtl/stlb_sram_256x64.sv",
+    "rtl/stlb_apb.sv",
+    "rtl/stlb_regs.sv",
+    "rtl/stlb_port.sv",
+    "rtl/stlb_array.sv",
+    "rtl/stlb_pfbuf.sv",
+    "rtl/stlb_missq.sv",
+    "rtl/stlb_pfq.sv",
+    "rtl/stlb_predictor.sv",
+    "rtl/stlb_walk.sv",
+    "rtl/stlb_lookup.sv",
+    "rtl/stlb.sv"
   ],
   "inc": [],
   "clocks": [

@@ -9,14 +9,14 @@ CHECK_THREADS ?= 4
 CHECK_SIM ?= bash tools/sim.sh
 CHECK_SETUP ?= build/stlb/setup
 CHECK_SDC ?= constraints/stlb.sdc
-FINAL_DIR ?= build/stlb_1_2/final
+FINAL_DIR ?= build/stlb/final
 CHECK_NETLIST ?= $(FINAL_DIR)/stlb.v
 CHECK_DB ?= $(FINAL_DIR)/stlb.odb
 CHECK_SPEF_SS ?= $(FINAL_DIR)/stlb.spef
 CHECK_SPEF_TT ?= $(FINAL_DIR)/stlb.spef
 CHAIN_REPORT ?= $(FINAL_DIR)/chains.rpt
 STAGE_ROOT ?= build/stlb
-RELEASE_LAYOUT ?= build/stlb_1_2
+RELEASE_LAYOUT ?=
 MARGINS ?= scripts/stage_margins.csv
 SIGNOFF_REPORT ?= build/signoff/stlb/report.json
 BASE_SIGNOFF_REPORT ?= build/signoff/stlb_base_slack/report.json
@@ -25,7 +25,7 @@ CELL_DIR ?= $(CHECK_DIR)/cells
 KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # Bench files and runs from the design description
-DESIGN_JSON ?= eco/design.json
+DESIGN_JSON ?= design.json
 design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
 BENCH_TOP := $(call design_field,d["bench"]["top"])
 BENCH_FILES := $(call design_field," ".join(d["bench"]["files"]))
@@ -124,7 +124,7 @@ check-cases: $(CELL_DIR)/stamp
 	@$(call expect_failure,check-stage-margin,stage_margin,MARGINS=tests/cases/stage_margin/margins.csv \
 	  MARGIN_RUNS=tests/cases/stage_margin/runs.csv STAGE_ROOT=tests/cases/stage_margin/layout RELEASE_LAYOUT= \
 	  SIGNOFF_REPORT=tests/cases/stage_margin/report.json)
-	@$(MAKE) --no-print-directory check-outline-bad check-views-bad eco-windows-cases
+	@$(MAKE) --no-print-directory check-outline-bad check-views-bad
 	@echo "cases: every check failed on its bad input: PASS"
 
 # Wire estimates and the tree against sign-off
@@ -171,44 +171,10 @@ power-groups:
 	  --netlist $(FINAL_DIR)/stlb.v --def $(FINAL_DIR)/stlb.def --registers $(POWER_REGISTERS) --report $(POWER_RUN)/report.json \
 	  $(if $(POWER_VCD),--vcd $(POWER_VCD) --sim-log $(POWER_SIM_LOG)) --out $(CHECK_DIR)/power_groups
 
-# Hand mutants of PROMOTE_EN on the release 1.2 RTL, each of which the main bench must catch
+# Hand mutants of PROMOTE_EN, each of which the main bench must catch
 .PHONY: promote-mutants
-promote-mutants: eco-rtl
+promote-mutants:
 	$(call run_check,promote_mutants,$(check_env) bash tests/mutants/promote_mutants.sh)
-
-# Base layers of the release against the base
-# A metal-only ECO may redraw M1 to M9 and the vias above M1, and nothing below.
-BASE_GDS ?= build/stlb/final/stlb.gds
-.PHONY: check-base-layers
-check-base-layers:
-	$(call run_check,base_layers,$(PYTHON_EXE) scripts/base_layers.py --base $(BASE_GDS) --changed $(FINAL_DIR)/stlb.gds \
-	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp)
-
-# DRC windows of the metal ECO
-# Lists the windows that hold a net or cell that the ECO changed, from the base and
-# ECO DEFs, for drc_windows.py --windows.
-ECO_WINDOWS_DIR ?= $(CHECK_DIR)/eco_windows
-ECO_WINDOWS_CASE = tests/cases/eco_windows
-.PHONY: eco-windows eco-windows-cases
-eco-windows:
-	@mkdir -p $(ECO_WINDOWS_DIR)
-	python3 scripts/eco_windows.py --base $(BUILD)/final/stlb.def --eco $(ECO_FINAL)/stlb.def \
-	  --lef $(SETUP_TECH_LEF) $(SETUP_CELL_LEFS) $(SETUP_MACRO_LEFS) --out $(ECO_WINDOWS_DIR)/windows.txt
-
-# Run it on a small pair with known windows, then on a cut-short DEF, which must fail
-eco-windows-cases:
-	@mkdir -p $(ECO_WINDOWS_DIR)
-	python3 scripts/eco_windows.py --base $(ECO_WINDOWS_CASE)/base.def --eco $(ECO_WINDOWS_CASE)/eco.def \
-	  --lef $(SETUP_TECH_LEF) $(SETUP_CELL_LEFS) --out $(ECO_WINDOWS_DIR)/case.txt
-	@diff $(ECO_WINDOWS_CASE)/expected.txt $(ECO_WINDOWS_DIR)/case.txt || \
-	  { echo "eco-windows-cases: windows differ from $(ECO_WINDOWS_CASE)/expected.txt: FAIL"; exit 1; }
-	@if python3 scripts/eco_windows.py --base $(ECO_WINDOWS_CASE)/base.def --eco $(ECO_WINDOWS_CASE)/truncated.def \
-	  --lef $(SETUP_TECH_LEF) $(SETUP_CELL_LEFS) > $(ECO_WINDOWS_DIR)/truncated.log 2>&1; then \
-	  echo "eco-windows-cases: a cut-short DEF passed: FAIL"; exit 1; \
-	fi
-	@grep "FAIL: .*cut short" $(ECO_WINDOWS_DIR)/truncated.log || \
-	  { echo "eco-windows-cases: no cut-short message, see $(ECO_WINDOWS_DIR)/truncated.log: FAIL"; exit 1; }
-	@echo "eco-windows-cases: PASS"
 
 # Power with PROMOTE_EN at 0
 # The release configuration with +promote_en=0 on its workload run, on the release

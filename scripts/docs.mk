@@ -17,7 +17,7 @@ runs/floorplan.png: $(BUILD)/repair/stlb.def $(BUILD)/floorplan/regions.tcl flow
 
 # Outline table
 # Every outline figure of the documents comes from this table of the final DEF.
-OUTLINE_DEF ?= $(ECO_FINAL)/stlb.def
+OUTLINE_DEF ?= $(BUILD)/final/stlb.def
 OUTLINE_DOC ?= doc/outline.rst
 OUTLINE_DIR ?= build/checks/outline
 OUTLINE_TARGET ?= doc/outline.rst

@@ -101,7 +101,7 @@ def main():
     say(f"{args.run}: {total}")
     say(f"workload of {length_ns:.1f} ns ({log['cycles']} clk cycles), "
         f"PROMOTE_EN {'cleared' if log.get('promote_off') else 'at reset'}")
-    for path in ("build/stlb_1_2/final/stlb.def", "build/eco_synth/synth/stlb.v"):
+    for path in ("build/stlb/final/stlb.def", "build/stlb/synth/stlb.v"):
         if path in inputs:
             say(f"{path} {inputs[path][:16]}")
 

@@ -1,33 +1,25 @@
 include = ["signoff/stlb.limits.toml", "signoff/stlb_common.toml", "signoff/stlb_modes.toml"]
-design = "eco/design.json"
+design = "design.json"
 
-# base layout and its metal ECO, other draws with -D layout=FOLDER -D release=FOLDER
-# The release 1.2 netlist is synthesized once for every draw.
+# layout folder, another draw with -D layout=FOLDER
 [vars]
 layout = "build/stlb"
-release = "build/stlb_1_2"
 
 [files]
-synth = "build/eco_synth/synth/stlb.v"
-def = "$release/final/stlb.def"
-gds = "$release/final/stlb.gds"
-
-# release 1.2 in metal alone
-[frozen]
-start = "$layout/final/stlb.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "release 1.2 is a metal-only ECO on the spare cells of the release 1.1 base layout"
+synth = "$layout/synth/stlb.v"
+def = "$layout/final/stlb.def"
+gds = "$layout/final/stlb.gds"
 
 # committed hand-off views against the ones just built
 [[rebuilt]]
 committed = "views/stlb.lef"
-built = "$release/handoff/stlb.lef"
+built = "$layout/handoff/stlb.lef"
 
 [[rebuilt]]
 committed = "views/stlb_*.lib"
-built = "$release/handoff/stlb_*.lib"
+built = "$layout/handoff/stlb_*.lib"
 
-# directed cases for the clock gates, macro reads, valid bits and replacement of release 1.1
+# directed cases for the clock gates, macro reads, valid bits and replacement
 [[extra_bench]]
 top = "stlb_gating_tb"
 files = ["tb/stlb_model_pkg.sv", "tb/stlb_gating_tb.sv"]
@@ -45,39 +37,37 @@ max = 9.79
 # Each check runs on one thread, the share that the sign-off command gives a fault.
 [[fault]]
 name = "scan_enable_tied_low"
-build = "python3 tests/faults/tie_pin.py --netlist build/stlb_1_2/final/stlb.v --cell 'SDF*' --pin SE --value 0"
+build = "python3 tests/faults/tie_pin.py --netlist build/stlb/final/stlb.v --cell 'SDF*' --pin SE --value 0"
 command = "make check-scan-shift CHECK_THREADS=1"
 says = "8 of 9 chains shift correctly"
-needs = ["build/stlb_1_2/final/stlb.v"]
+needs = ["build/stlb/final/stlb.v"]
 
-# The release 1.2 sources are a patched copy, so the copy is made again from the faulty RTL.
 [[fault]]
 patch = "tests/faults/port_count_unreset.patch"
-build = "make eco-rtl"
 command = "make check-xprop CHECK_THREADS=1"
 says = "control output l1i_req_ready unknown"
 
 [[fault]]
 name = "slvt_heavy_netlist"
-build = "cp tests/cases/slvt_heavy.v build/stlb_1_2/final/stlb.v"
+build = "cp tests/cases/slvt_heavy.v build/stlb/final/stlb.v"
 command = "make check-slvt CHECK_THREADS=1"
 says = "against a limit of 25.0%: FAIL"
-needs = ["build/stlb_1_2/final/stlb.v"]
+needs = ["build/stlb/final/stlb.v"]
 
 [[fault]]
 name = "root_clock_gate_open"
-build = "python3 tests/faults/tie_pin.py --netlist build/stlb_1_2/final/stlb.v --instance u_cg_root/u_icg --pin ENA --value 1"
+build = "python3 tests/faults/tie_pin.py --netlist build/stlb/final/stlb.v --instance u_cg_root/u_icg --pin ENA --value 1"
 command = "make check-power CHECK_THREADS=1"
 says = "of full load (limit 15.0%): FAIL"
-needs = ["build/stlb_1_2/final/stlb.v", "build/stlb_1_2/final/stlb.spef"]
+needs = ["build/stlb/final/stlb.v", "build/stlb/final/stlb.spef"]
 release = true
 
 [[fault]]
 name = "spef_capacitance_unit"
-build = 'sed -i "s/^\*C_UNIT 1 PF$/*C_UNIT 10 PF/" build/stlb_1_2/final/stlb.spef && grep -q "^\*C_UNIT 10 PF$" build/stlb_1_2/final/stlb.spef'
+build = 'sed -i "s/^\*C_UNIT 1 PF$/*C_UNIT 10 PF/" build/stlb/final/stlb.spef && grep -q "^\*C_UNIT 10 PF$" build/stlb/final/stlb.spef'
 command = "make check-correlation CHECK_THREADS=1"
 says = "(limit 95.0%): FAIL"
-needs = ["build/stlb_1_2/final/stlb.odb", "build/stlb_1_2/final/stlb.spef"]
+needs = ["build/stlb/final/stlb.odb", "build/stlb/final/stlb.spef"]
 
 # The stage-margin check reads the report of a whole sign-off run, which the run
 # that plants this fault is still writing, so the fault drifts the tree stage of
@@ -102,18 +92,11 @@ name = "outline_stale_table"
 build = "cp tests/cases/outline/outline.rst doc/outline.rst"
 command = "make check-outline"
 says = "doc/outline.rst differs from"
-needs = ["build/stlb_1_2/final/stlb.def"]
+needs = ["build/stlb/final/stlb.def"]
 
 [[fault]]
 name = "views_damaged"
 build = "python3 tests/cases/views/damage.py --views views --out build/checks/views_damaged && cp build/checks/views_damaged/stlb.lef build/checks/views_damaged/stlb_*.lib views/"
 command = "make check-views VIEW_THREADS=1"
 says = "views: 2 faults within a tolerance of 3 ps: FAIL"
-needs = ["build/stlb_1_2/final/stlb.odb", "build/stlb_1_2/final/stlb.spef", "build/stlb_1_2/final/stlb.def"]
-
-[[fault]]
-name = "base_layer_moved"
-build = "$PYTHON_EXE tests/faults/move_cell.py --gds build/stlb_1_2/final/stlb.gds"
-command = "make check-base-layers"
-says = "base layers differ: FAIL"
-needs = ["build/stlb_1_2/final/stlb.gds", "build/stlb/final/stlb.gds"]
+needs = ["build/stlb/final/stlb.odb", "build/stlb/final/stlb.spef", "build/stlb/final/stlb.def"]

@@ -1,5 +1,5 @@
 include = ["signoff/stlb_compact.limits.toml", "signoff/stlb_common.toml", "signoff/stlb_modes.toml"]
-design = "eco/design.json"
+design = "design.json"
 
 # compact layout, another draw with -D layout=FOLDER
 [vars]

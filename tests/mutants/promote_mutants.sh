@@ -4,13 +4,13 @@ set -euo pipefail
 
 trap 'echo "promote_mutants: a step failed near line $LINENO: FAIL"' ERR
 sim=${SIM:?set SIM to the simulator wrapper}
-design=${PROMOTE_DESIGN:-eco/design.json}
+design=${PROMOTE_DESIGN:-design.json}
 patch_dir=${PROMOTE_PATCHES:-tests/mutants/promote}
 work=${CHECK_DIR:-build/checks}/promote_mutants
 run_limit=${RUN_LIMIT_S:-300}
 kit_cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
-# Read the release 1.2 sources and the main bench from the design description
+# Read the sources and the main bench from the design description
 if [[ ! -f "$design" ]]; then
   echo "promote_mutants: missing $design: FAIL"
   exit 1
