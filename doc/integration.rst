@@ -198,7 +198,9 @@ flip-flops reset synchronously, so both clocks must run while the resets are ass
      - ``apb_pready`` falls at once, and the APB side of the bridge is reset. No register changes, and lookups and
        walks go on.
 
-Each reset must reach its synchronizers within one period of its own clock (1.25 ns for ``rst_n``, 10 ns for
+``rst_n`` must stay low for at least two ``clk`` cycles (2.5 ns at 800 MHz, 2 ns for the 1 GHz grade). A shorter pulse
+can end before the root clock gate opens, and the gated registers then keep their values. Each reset must reach its
+synchronizers within one period of its own clock (1.25 ns for ``rst_n``, 10 ns for
 ``presetn``). The block's SDC states that bound with ``set_max_delay -ignore_clock_latency``, and the timing models
 do not carry it, so you must state it again at the chip level.
 

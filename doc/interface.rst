@@ -131,7 +131,8 @@ module header in the order of the table.
      -
      - Scan chain outputs, zero in the RTL
 
-Both resets are asserted asynchronously and released through a synchronizer in their domain. While the core
+Both resets are asserted asynchronously and released through a synchronizer in their domain. ``rst_n`` must stay low
+for at least two ``clk`` cycles (2.5 ns at 800 MHz). While the core
 domain is in reset, ``l1i_req_ready``, ``l1d_req_ready``, ``l1i_rsp_valid``, ``l1d_rsp_valid``, ``ptw_req_valid`` and
 ``ptw_rsp_ready`` are low, and they fall as soon as ``rst_n`` falls. While the APB domain is in reset, ``apb_pready``
 is low in the same way. No port therefore accepts a transfer while the logic behind it is in reset.
@@ -266,7 +267,8 @@ A lookup that misses both arrays and all translations held by queues is handled 
 
 #. If a miss-queue entry for the same page and context has no result yet, the lookup joins it as a waiter. This holds
    whether the entry's walk is waiting to be sent, sent, a prefetch walk that it is attached to, or faulted with
-   waiters left. An entry takes four waiters, and a fifth lookup is answered RETRY in line.
+   waiters left. An entry takes four waiters, and a fifth lookup is answered RETRY in line. A joining lookup takes the
+   lowest-numbered free one of the entry's four waiter slots.
 #. Otherwise the lookup takes a free miss-queue entry, and its access bits become the walk's. If a prefetch for the
    same page and context is queued and not yet sent, the prefetch is cancelled and a demand walk is sent. If the
    prefetch walk is already out, no walk is sent and the entry waits for that walk.
@@ -306,18 +308,21 @@ a walk or a flush) leave one per port per cycle, only in a cycle in which the la
 from that port, whether that lookup is answered in line or not. They can come before or after the answers to later
 lookups, and the order among miss responses on one port is free.
 
-A miss response leaves within 4 + 5k cycles of the walker response that it waits for, where k is the number of miss
-responses queued ahead of it on its port. This holds also while the port is saturated with hits. The testbench checks
-a limit of 16 cycles, with at most two responses queued.
+A miss response leaves within 9 + 7k cycles of the walker response that it waits for, or of its lookup's S3 cycle
+where that is later, where k is the number of miss responses that leave ahead of it on its port. This holds also while
+the port is saturated with hits. The testbench's ``starve`` run checks a limit of 16 cycles on a port saturated with
+hits, with at most two miss responses queued, which are the FILLED answers of one walk.
 
 Throughput
 ----------
 
 The block issues one lookup per cycle, less one cycle for each install and each promotion and two cycles for each
-prefetch fill. The workload run of the testbench offers a lookup on both ports in each cycle and prints
-``FIGURE lookup_rate_pct N``. N is 100 times the lookups issued in the measurement window (``LOOKUPS``), divided by the
-cycles of the window less the installs, the promotions and twice the fills in it (``INSTALLS``, ``PROMOTIONS`` and
-``FILLS``). Each cycle carries at most one lookup or one array write, so N is at most 100. It must be at least 99.5.
+prefetch fill, also for one that is dropped because its page is already in the set. The workload run of the
+testbench offers a lookup on both ports in each cycle and prints ``FIGURE lookup_rate_pct N``. N is 100 times the
+lookups issued in the measurement window (``LOOKUPS``), divided by the cycles of the window less the installs, the
+promotions and twice the fills in it (``INSTALLS``, ``PROMOTIONS`` and ``FILLS``). ``FILLS`` counts only the fills that
+write, so N measures the rate only over a window in which no fill is dropped, as in the workload run. Each cycle of
+such a window carries at most one lookup or one array write, so N is at most 100. It must be at least 99.5.
 The run also prints ``FIGURE cycles N`` with the length of the window.
 
 The window runs from one read of ``LOOKUPS`` to the next. An APB read takes about 50 cycles, so the four counters are
@@ -623,7 +628,7 @@ WALKS_DEMAND and WALKS_PREFETCH count one cycle after the request handshake.
      - Lookups answered from the main array, whatever the permission check gives
    * - 0x108
      - HITS_BUFFER
-     - Lookups answered from the prefetch buffer after the main array missed
+     - Lookups answered from the prefetch buffer after the main array missed, whatever the permission check gives
    * - 0x10C
      - MISSES
      - Lookups that took or joined a miss-queue entry
@@ -897,7 +902,7 @@ Reset of one domain
 
    * - Case
      - Outcome
-   * - Core reset alone, of any length, also shorter than one ``pclk`` period
+   * - Core reset alone, at least two ``clk`` cycles long, also shorter than one ``pclk`` period
      - The ports fall as given under `Ports`_. Lookups and walks outstanding are forgotten without responses, because
        the L1 TLBs and the walker share the reset. Queues, valid bits, predictor state, registers and counters return
        to their reset values, so ``PROMOTE_EN`` reads 1 again. APB accesses end as given above.

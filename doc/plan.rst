@@ -256,15 +256,15 @@ finds a free cycle three cycles later, so a port saturated with hits cannot star
 Hits, promotions and installs
 -----------------------------
 
-A main hit is a valid way whose tag and context match. It is answered in line, and the set's tree pseudo-LRU (three
-bits a set) is updated. A buffer hit, which counts only when the main array missed, is also answered in line and asks
-for a promotion through a two-entry promotion queue. A promotion is dropped as a duplicate when a pending promotion
-holds the same page and its translation matches the lookup's context, or when the queue is full. While
-``CTRL.PROMOTE_EN`` is 0 the request is not made, and the hit otherwise goes on as before: it is answered, it trains
-the predictor and it counts for the duplicate check of the next lookup. The buffer entry then stays valid until a fill
-replaces it, a parity error drops it or a flush clears it. The bit is read in the lookup's S3 cycle, so a promotion
-already in the queue is still written when the bit is cleared. A promotion writes the
-way that the LRU picks, an invalid way first, sets the prefetched bit and clears the buffer entry's valid bit in the
+A main hit is a valid way whose tag and context match. It is answered in line, and the set's tree pseudo-LRU (three bits
+a set) is updated. A buffer hit, whatever the permission check gives, which counts only when the main array missed, is
+also answered in line and asks for a promotion through a two-entry promotion queue. A promotion is dropped as a
+duplicate when a pending promotion holds the same page and its translation matches the lookup's context, or when the
+queue is full. While ``CTRL.PROMOTE_EN`` is 0 the request is not made, and the hit otherwise goes on as before: it is
+answered, it trains the predictor and it counts for the duplicate check of the lookup issued in the cycle after it. The
+buffer entry then stays valid until a fill replaces it, a parity error drops it or a flush clears it. The bit is read in
+the lookup's S3 cycle, so a promotion already in the queue is still written when the bit is cleared. A promotion writes
+the way that the LRU picks, an invalid way first, sets the prefetched bit and clears the buffer entry's valid bit in the
 same cycle.
 
 An install of a demand result writes the way that the LRU picks, the lowest-numbered invalid way first, with the
@@ -343,8 +343,8 @@ Two kinds of event reach it, each with its port, page and context:
 
 * a lookup that allocates a new miss-queue entry, and
 * a buffer hit that is not a duplicate, whether or not ``CTRL.PROMOTE_EN`` lets it be promoted. A hit is a
-  duplicate when a pending promotion holds its page, or when the lookup just ahead hit the same page and was itself
-  an event.
+  duplicate when a pending promotion holds its page, or when the lookup issued in the cycle before it hit the same
+  page and was itself an event.
 
 Buffer hits are included so that a stride that the buffer already covers keeps training. While ``CTRL.PROMOTE_EN``
 is 0 a page stays in the buffer, so a port that comes back to it after other lookups trains on it again. The delta of
@@ -361,7 +361,8 @@ core reset. A table entry holds a tag in [8:1], a signed 16-bit next delta in [2
 
 An event with port p, page v and context c is processed in four steps, each seeing the results of the ones before.
 
-#. If ``have_last[p]`` is set, the delta is ``d = v - last_vpn[p]``, taken as signed. It is usable when it is not zero
+#. If ``have_last[p]`` is set, the delta is ``d = v - last_vpn[p]``, the difference of the two 37-bit page numbers
+   without wrap, taken as signed. It is usable when it is not zero
    and lies between -32768 and 32767.
 #. Predict, when d is usable and ``CTRL.PF_EN`` is set. The entry at index ``d[7:0]`` is read. If it is valid, its tag
    equals ``d[15:8]`` and its confidence is at least ``PF_THRESHOLD``, the target is v plus the sign-extended next
@@ -553,7 +554,11 @@ The enable register loads a busy term in each cycle. The term is true for any of
 
 The current-cycle handshake opens the gate for the edge that ends cycle 1, so the first hit after idle still leaves in
 cycle 4. A port buffer entry is issued into S1 only in a cycle in which the enable register is set. The reset term
-clocks the synchronous resets on the gated branch, also for a reset that starts while the block is idle.
+clocks the synchronous resets on the gated branch, also for a reset that starts while the block is idle, when
+``rst_n`` stays low for the two ``clk`` cycles that the interface requires. The enable register then catches the
+assertion at one of the two edges inside the pulse, and the core reset is still asserted at the gated edge that
+follows, for any delay from the synchronizer clear to the enable register below one cycle. A shorter pulse can end
+before the gate opens, and it then resets the ports and the free-running branch but not the gated branch.
 
 Test
 ====
