@@ -107,6 +107,10 @@ module stlb_missq
   logic         free_valid;
   logic [2:0]   free_index;
 
+  // Walk pick
+  logic [ENTRIES-1:0] send_request;
+  logic [2:0]   send_pointer_q;
+
   // Install register
   logic         install_valid_q;
   logic [2:0]   install_index_q;
@@ -114,11 +118,17 @@ module stlb_missq
   logic [127:0] install_word_q;
   logic         install_pick_valid;
   logic [2:0]   install_pick;
+  logic         install_load;
+  logic [ENTRIES-1:0] install_request;
+  logic [2:0]   install_pointer_q;
 
   // Responses
   logic         ready [ENTRIES][WAITERS];
   logic         answered [ENTRIES][WAITERS];
   logic [1:0]   waiter_status [ENTRIES][WAITERS];
+  logic [ENTRIES-1:0] port_request [2];
+  logic [1:0]   port_first_waiter [2][ENTRIES];
+  logic [2:0]   port_pointer_q [2];
   logic         port_pick_valid [2];
   logic [2:0]   port_pick_entry [2];
   logic [1:0]   port_pick_waiter [2];
@@ -238,38 +248,35 @@ module stlb_missq
 
   // Pick the next demand walk
   always_comb begin
-    send_valid = 1'b0;
-    send_index = '0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (valid_q[entry] && !stale_q[entry] && state_q[entry] == STATE_SEND) begin
-        send_valid = 1'b1;
-        send_index = 3'(entry);
-      end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      send_request[entry] = valid_q[entry] && !stale_q[entry] && state_q[entry] == STATE_SEND;
     end
   end
+
+  assign send_valid = send_request != '0;
+  assign send_index = round_robin(send_request, send_pointer_q);
 
   assign send_access = walk_access_q[send_index];
   assign send_key    = entry_key[send_index];
 
   // Pick the next install
   always_comb begin
-    install_pick_valid = 1'b0;
-    install_pick       = '0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (valid_q[entry] && !stale_q[entry] && state_q[entry] == STATE_HELD
-          && !installed_q[entry]) begin
-        install_pick_valid = 1'b1;
-        install_pick       = 3'(entry);
-      end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      install_request[entry] = valid_q[entry] && !stale_q[entry] && state_q[entry] == STATE_HELD
+                            && !installed_q[entry];
     end
   end
+
+  assign install_pick_valid = install_request != '0;
+  assign install_pick       = round_robin(install_request, install_pointer_q);
+  assign install_load       = !install_valid_q && install_pick_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush_now) begin
       install_valid_q <= 1'b0;
     end else if (install_taken) begin
       install_valid_q <= 1'b0;
-    end else if (!install_valid_q && install_pick_valid) begin
+    end else if (install_load) begin
       install_valid_q <= 1'b1;
     end
   end
@@ -308,26 +315,55 @@ module stlb_missq
     end
   end
 
-  // Pick one answer per port
+  // Find the first ready waiter of each entry per port
   always_comb begin
     for (int port = 0; port < 2; port++) begin
-      port_pick_valid[port]  = 1'b0;
-      port_pick_entry[port]  = '0;
-      port_pick_waiter[port] = '0;
-      for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        port_request[port][entry]      = 1'b0;
+        port_first_waiter[port][entry] = '0;
         for (int waiter = WAITERS - 1; waiter >= 0; waiter--) begin
           if (ready[entry][waiter] && waiter_port_q[entry][waiter] == port[0]) begin
-            port_pick_valid[port]  = 1'b1;
-            port_pick_entry[port]  = 3'(entry);
-            port_pick_waiter[port] = 2'(waiter);
+            port_request[port][entry]      = 1'b1;
+            port_first_waiter[port][entry] = 2'(waiter);
           end
         end
       end
+    end
+  end
+
+  // Pick one answer per port
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      port_pick_valid[port]  = port_request[port] != '0;
+      port_pick_entry[port]  = round_robin(port_request[port], port_pointer_q[port]);
+      port_pick_waiter[port] = port_first_waiter[port][port_pick_entry[port]];
       response_waiting[port] = port_pick_valid[port];
       response_valid[port]   = port_pick_valid[port] && !port_busy[port];
       response_data[port]    = response_word(waiter_tag_q[port_pick_entry[port]][port_pick_waiter[port]],
                                              waiter_status[port_pick_entry[port]][port_pick_waiter[port]],
                                              entry_translation[port_pick_entry[port]]);
+    end
+  end
+
+  // Move each pointer past the entry it served
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_pointer_q    <= '0;
+      install_pointer_q <= '0;
+      port_pointer_q[0] <= '0;
+      port_pointer_q[1] <= '0;
+    end else begin
+      if (send_taken) begin
+        send_pointer_q <= send_index + 3'd1;
+      end
+      if (install_load) begin
+        install_pointer_q <= install_pick + 3'd1;
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (response_valid[port]) begin
+          port_pointer_q[port] <= port_pick_entry[port] + 3'd1;
+        end
+      end
     end
   end
 
@@ -464,6 +500,25 @@ module stlb_missq
     end
   end
 
+  // Take the first request at or after the pointer, else the first of all
+  function automatic logic [2:0] round_robin(logic [ENTRIES-1:0] request, logic [2:0] pointer);
+    logic [ENTRIES-1:0] later;
+    logic [2:0]         first_later;
+    logic [2:0]         first_any;
+    first_later = '0;
+    first_any   = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      later[entry] = request[entry] && entry >= int'(pointer);
+      if (later[entry]) begin
+        first_later = 3'(entry);
+      end
+      if (request[entry]) begin
+        first_any = 3'(entry);
+      end
+    end
+    round_robin = later != '0 ? first_later : first_any;
+  endfunction
+
   function automatic translation_t fragment_translation(translation_t translation, logic [36:0] vpn);
     fragment_translation     = translation;
     fragment_translation.ppn = fragment_ppn(translation.ppn, translation.size, vpn);
@@ -538,6 +593,18 @@ module stlb_missq
 
   join_to_live_entry: assert property (@(posedge clk) disable iff (!rst_n)
     s3_joined |-> valid_q[join_index]);
+
+  send_to_waiting_entry: assert property (@(posedge clk) disable iff (!rst_n)
+    send_valid |-> send_request[send_index]);
+
+  install_from_held_entry: assert property (@(posedge clk) disable iff (!rst_n)
+    install_pick_valid |-> install_request[install_pick]);
+
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    answer_to_ready_waiter: assert property (@(posedge clk) disable iff (!rst_n)
+      port_pick_valid[port] |-> ready[port_pick_entry[port]][port_pick_waiter[port]]
+                                && waiter_port_q[port_pick_entry[port]][port_pick_waiter[port]] == 1'(port));
+  end
 
   for (genvar first = 0; first < ENTRIES; first++) begin : g_unique
     for (genvar second = first + 1; second < ENTRIES; second++) begin : g_pair

@@ -86,6 +86,11 @@ module stlb_pfq
   logic [INDEX_WIDTH-1:0] previous_index_q;
   logic [INDEX_WIDTH-1:0] result_slot;
   logic [INDEX_WIDTH-1:0] send_slot;
+  logic [INDEX_WIDTH-1:0] send_pointer_q;
+  logic [DEPTH-1:0] send_request;
+  logic [DEPTH-1:0] send_later;
+  logic [5:0]       send_first_later;
+  logic [5:0]       send_first_any;
   logic [DEPTH-1:0] match;
   logic             free_valid;
   logic [5:0]       free_index;
@@ -187,18 +192,33 @@ module stlb_pfq
   // Pick the next prefetch walk
   // An entry matched by the lookup in S3 is skipped, because that lookup may cancel or attach to it.
   always_comb begin
-    send_valid = 1'b0;
-    send_index = '0;
+    send_first_later = '0;
+    send_first_any   = '0;
     for (int entry = DEPTH - 1; entry >= 0; entry--) begin
-      if (valid_q[entry] && !stale_q[entry] && !sent_q[entry] && !match[entry]) begin
-        send_valid = 1'b1;
-        send_index = 6'(entry);
+      send_request[entry] = valid_q[entry] && !stale_q[entry] && !sent_q[entry] && !match[entry];
+      send_later[entry]   = send_request[entry] && entry >= int'(send_pointer_q);
+      if (send_later[entry]) begin
+        send_first_later = 6'(entry);
+      end
+      if (send_request[entry]) begin
+        send_first_any = 6'(entry);
       end
     end
   end
 
-  assign send_slot = send_index[INDEX_WIDTH-1:0];
-  assign send_key  = entry_key[send_slot];
+  assign send_valid = send_request != '0;
+  assign send_index = send_later != '0 ? send_first_later : send_first_any;
+  assign send_slot  = send_index[INDEX_WIDTH-1:0];
+  assign send_key   = entry_key[send_slot];
+
+  // Move the pointer past the walk sent
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_pointer_q <= '0;
+    end else if (send_taken) begin
+      send_pointer_q <= 32'(send_slot) == DEPTH - 1 ? '0 : send_slot + 1'b1;
+    end
+  end
 
   // Look up the entry of a walk result
   // A result waits one cycle while an unjoined entry is matched in S3, so that an attach is never missed.
@@ -381,6 +401,12 @@ module stlb_pfq
 
   fill_write_follows_read: assert property (@(posedge clk) disable iff (!rst_n)
     fill_write |-> fill_state_q == FILL_READ);
+
+  send_from_waiting_entry: assert property (@(posedge clk) disable iff (!rst_n)
+    send_valid |-> send_request[send_slot]);
+
+  send_pointer_in_queue: assert property (@(posedge clk) disable iff (!rst_n)
+    32'(send_pointer_q) < DEPTH);
 
   // Start no demand walk beside a prefetch walk or result of the same page and context
   // A waiting entry that this allocation cancels is allowed, and an attaching allocation sends no walk.
