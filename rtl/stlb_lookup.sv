@@ -107,6 +107,10 @@ module stlb_lookup
   logic         hold_port_q [HOLD_ENTRIES];
   logic [1:0]   hold_count_q;
   logic [1:0]   hold_base;
+  logic [1:0]   port_held;
+  logic         order_hold;
+  logic         hold_tail;
+  logic         hold_front;
 
   // S2 stage
   logic         s2_lookup_q;
@@ -132,6 +136,7 @@ module stlb_lookup
   logic         s3_buffer_hit_q;
   logic [3:0]   s3_main_way_q;
   logic [3:0]   s3_buffer_way_q;
+  logic         s3_active;
   logic         s3_promotion_bypass_q;
   logic         previous_promotion_q;
   logic         parity_ok;
@@ -215,11 +220,32 @@ module stlb_lookup
   // Hold queue
   assign hold_base = hold_count_q - {1'b0, replay_issue};
 
+  // Find the ports with a held lookup
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      port_held[port] = 1'b0;
+      for (int entry = 0; entry < HOLD_ENTRIES; entry++) begin
+        port_held[port] = port_held[port] || (2'(entry) < hold_count_q && hold_port_q[entry] == 1'(port));
+      end
+    end
+  end
+
+  // Hold a port lookup behind an older lookup of its port
+  // The queue still counts a replay in its S1 cycle but not in S2, so a replay in S2 is checked on its own.
+  assign order_hold = s3_lookup_q && !s3_replay_q
+                   && (port_held[s3_port_q] || (s2_replay_q && s2_port_q == s3_port_q));
+
+  // Queue port lookups at the tail and missed replays at the head
+  // A replay can find its free entry taken by a lookup of the other port. It goes back to the head, because every
+  // lookup behind it in the queue is younger.
+  assign hold_tail  = order_hold || (missq_hold && !s3_replay_q);
+  assign hold_front = missq_hold && s3_replay_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_count_q <= '0;
     end else begin
-      hold_count_q <= hold_base + {1'b0, missq_hold};
+      hold_count_q <= hold_base + {1'b0, hold_tail || hold_front};
     end
   end
 
@@ -229,9 +255,17 @@ module stlb_lookup
         hold_request_q[entry] <= hold_request_q[entry + 1];
         hold_port_q[entry]    <= hold_port_q[entry + 1];
       end
-      if (missq_hold && hold_base == 2'(entry)) begin
+      if (hold_tail && hold_base == 2'(entry)) begin
         hold_request_q[entry] <= s3_request_q;
         hold_port_q[entry]    <= s3_port_q;
+      end
+    end
+    if (hold_front) begin
+      hold_request_q[0] <= s3_request_q;
+      hold_port_q[0]    <= s3_port_q;
+      for (int entry = 1; entry < HOLD_ENTRIES; entry++) begin
+        hold_request_q[entry] <= hold_request_q[entry - 1];
+        hold_port_q[entry]    <= hold_port_q[entry - 1];
       end
     end
   end
@@ -348,12 +382,15 @@ module stlb_lookup
     end
   end
 
+  // Act only on a lookup that is not held for order
+  assign s3_active = s3_lookup_q && !order_hold;
+
   assign answered = good_main || good_buffer || held_match;
   assign fault    = permission_fault(s3_request_q.access, translation.perm);
-  assign s3_miss  = s3_lookup_q && !answered;
+  assign s3_miss  = s3_active && !answered;
 
   // Build the in-line response
-  assign respond = s3_lookup_q && (answered || missq_overflow);
+  assign respond = s3_active && (answered || missq_overflow);
   assign status  = !answered ? STATUS_RETRY : fault ? STATUS_FAULT : STATUS_HIT;
 
   assign inline_valid[0] = respond && !s3_port_q;
@@ -367,16 +404,16 @@ module stlb_lookup
 
   // Update replacement and drop bad entries
   assign s3_set              = s3_request_q.vpn[7:0];
-  assign main_hit_way        = s3_lookup_q && good_main ? s3_main_way_q : 4'd0;
-  assign s3_main_hit         = s3_lookup_q && s3_main_hit_q;
-  assign main_parity_clear   = s3_lookup_q && s3_main_hit_q && !parity_ok ? s3_main_way_q : 4'd0;
-  assign buffer_parity_clear = s3_lookup_q && s3_buffer_hit_q && !parity_ok ? s3_buffer_way_q : 4'd0;
+  assign main_hit_way        = s3_active && good_main ? s3_main_way_q : 4'd0;
+  assign s3_main_hit         = s3_active && s3_main_hit_q;
+  assign main_parity_clear   = s3_active && s3_main_hit_q && !parity_ok ? s3_main_way_q : 4'd0;
+  assign buffer_parity_clear = s3_active && s3_buffer_hit_q && !parity_ok ? s3_buffer_way_q : 4'd0;
 
   // Request a promotion for a buffer hit
   // A hit that is not promoted still trains the predictor and counts for the
   // duplicate check of the next lookup, as a promoted one does.
   assign promotion_duplicate       = promotion_match || (s3_promotion_bypass_q && previous_promotion_q);
-  assign promotion_candidate       = s3_lookup_q && good_buffer && !promotion_duplicate;
+  assign promotion_candidate       = s3_active && good_buffer && !promotion_duplicate;
   assign promotion_request         = promotion_candidate && promote_enable;
   assign promotion_translation_out = buffer_translation(s3_word_q);
   assign promotion_buffer_way      = s3_buffer_way_q;
@@ -394,9 +431,9 @@ module stlb_lookup
   assign event_port  = s3_port_q;
   assign event_key   = request_key(s3_request_q);
 
-  assign event_hit_main     = s3_lookup_q && good_main;
-  assign event_hit_buffer   = s3_lookup_q && good_buffer;
-  assign event_parity_error = s3_lookup_q && (s3_main_hit_q || s3_buffer_hit_q) && !parity_ok;
+  assign event_hit_main     = s3_active && good_main;
+  assign event_hit_buffer   = s3_active && good_buffer;
+  assign event_parity_error = s3_active && (s3_main_hit_q || s3_buffer_hit_q) && !parity_ok;
 
   // Flush once the pipeline is empty
   assign flush_now  = flush_busy_q && !s2_lookup_q && !s2_write_q && !s3_lookup_q && !fill_write_next_q;
@@ -425,6 +462,12 @@ module stlb_lookup
     $onehot0({s1_fill_write, s1_install, s1_promotion, s1_fill_read, replay_issue, issue != 2'b00}));
 
   hold_within_depth: assert property (@(posedge clk) disable iff (!rst_n)
-    hold_count_q <= 2'(HOLD_ENTRIES) && !(missq_hold && hold_count_q == 2'(HOLD_ENTRIES) && !replay_issue));
+    hold_count_q <= 2'(HOLD_ENTRIES)
+    && !((hold_tail || hold_front) && hold_count_q == 2'(HOLD_ENTRIES) && !replay_issue));
+
+  for (genvar port = 0; port < 2; port++) begin : g_order
+    inline_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+      inline_valid[port] && !s3_replay_q |-> !port_held[port] && !(s2_replay_q && s2_port_q == 1'(port)));
+  end
 
 endmodule
