@@ -273,7 +273,9 @@ A lookup that misses both arrays and all translations held by queues is handled 
    same page and context is queued and not yet sent, the prefetch is cancelled and a demand walk is sent. If the
    prefetch walk is already out, no walk is sent and the entry waits for that walk.
 #. With no free entry the lookup is held inside the block and tried again when an entry frees. While a lookup is held,
-   no new lookup is issued from either port.
+   no new lookup is issued from either port. Lookups of the same port that were accepted after it and are already in
+   the pipeline are held with it, whatever they would give, and are tried again after it in the order they were
+   accepted.
 
 A walk result is then handled as follows.
 
@@ -306,7 +308,9 @@ A lookup's S1 slot is the first cycle after earlier lookups from its port have i
 In-line answers leave on each port in the order the lookups were accepted. Miss responses (FILLED, FAULT or RETRY after
 a walk or a flush) leave one per port per cycle, only in a cycle in which the last pipeline stage (S3) holds no lookup
 from that port, whether that lookup is answered in line or not. They can come before or after the answers to later
-lookups, and the order among miss responses on one port is free.
+lookups, and the order among miss responses on one port is free. The block gives them in round-robin order of the
+miss-queue entries that hold them, so a miss response waits for at most one answer of each other entry between two
+answers of its own entry.
 
 A miss response leaves within 9 + 7k cycles of the walker response that it waits for, or of its lookup's S3 cycle
 where that is later, where k is the number of miss responses that leave ahead of it on its port. This holds also while
@@ -433,6 +437,9 @@ The walker's concurrency is set in ``WALK_SLOTS`` and the prefetch share in ``PF
 * The prefetch walks outstanding do not exceed ``floor(WALK_SLOTS * PF_SHARE / 16)``. With the reset values that is 8
   of 16.
 * A demand walk that is ready is always sent before a prefetch walk.
+* Ready demand walks are sent in round-robin order of their miss-queue entries, starting after the entry that sent
+  last, so a ready demand walk has at most seven others sent ahead of it. Prefetch walks are sent in the same order
+  of their prefetch-queue entries.
 * A prefetch walk that a demand has joined still counts as a prefetch walk.
 
 The prefetch limit follows a write to either register one cycle after the write. A write that lowers a limit below

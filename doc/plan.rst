@@ -314,21 +314,32 @@ walk's. The outcomes for a full entry, for a page that the prefetch queue holds,
 An OK result is held in the entry and installed through the next free install slot. The entry frees about three cycles
 after its install, once its matchable window has passed and its last waiter has been answered.
 
-A miss that finds no free entry goes to the three-entry hold queue at S3, which is part of ``stlb_lookup``. Port
-lookups stop while it holds an entry, and at most two more lookups are behind the first held one, so three entries
-never overflow. Hits keep flowing while all eight miss-queue entries are in use. The head is replayed when the miss
-queue has a free entry and no other replay is in S2 or S3. A replay that misses again and finds no free entry goes back
-into the hold queue.
+The queue picks its next demand walk, its next install and each port's next miss response round-robin over its eight
+entries. Each of these picks has a pointer that moves to the entry after the one it served, and it takes the first
+requesting entry at or after the pointer. An entry that waits to send a walk therefore has at most seven walks sent
+ahead of it, however long other misses keep arriving, and the same bound holds for installs and for each port's
+answers. Within one entry the lowest waiter slot is answered first. New misses take the lowest free entry.
+
+A miss that finds no free entry goes to the three-entry hold queue at S3, which is part of ``stlb_lookup``. Port lookups
+stop while it holds an entry. The lookups of the same port already behind the held one in S1 and S2 are held with it, so
+that in-line answers keep their order. A port lookup that reaches S3 while the queue holds a lookup of its port, or
+while a replay of its port is in S2, joins the tail of the queue whatever it would give, and it has no other effect at
+S3 (no answer, miss, promotion, training event, LRU update or count) until it is replayed. At most two more lookups are
+behind the first held one, so three entries never overflow. Hits keep flowing while all eight miss-queue entries are in
+use, until a miss is held. The head is replayed when the miss queue has a free entry and no other replay is in S2 or S3.
+A replay that misses again and finds no free entry, because a lookup of the other port took it, goes back to the head of
+the queue, since every lookup behind it is younger.
 
 Prefetch queue and fills
 ------------------------
 
-A prefetch-queue entry holds the page and context, its state (waiting, sent) and flags for a joined demand and a
-flush. An OK result that no demand has joined moves into the single fill register, which frees the queue entry, and is
-filled into the buffer set from there. The fill reads both banks' rows, drops itself when the page is already in the set
-under the wider context rule, and otherwise writes the way that the set's replacement picks, an invalid way first and
-else the set's round-robin pointer. The pointer advances only when it picks the way. A FAULT result or a reserved page
-size is dropped.
+A prefetch-queue entry holds the page and context, its state (waiting, sent) and flags for a joined demand and a flush.
+The queue picks its next prefetch walk round-robin over its entries, as the miss queue does, and skips an entry that the
+lookup in S3 matches, because that lookup may cancel it or attach to it. An OK result that no demand has joined moves
+into the single fill register, which frees the queue entry, and is filled into the buffer set from there. The fill reads
+both banks' rows, drops itself when the page is already in the set under the wider context rule, and otherwise writes
+the way that the set's replacement picks, an invalid way first and else the set's round-robin pointer. The pointer
+advances only when it picks the way. A FAULT result or a reserved page size is dropped.
 
 While the fill register is busy, the next prefetch result that needs a fill waits in the walker port's holding
 register. Demand results and results that are dropped do not wait for it.

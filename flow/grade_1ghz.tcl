@@ -1,5 +1,11 @@
 # 1 GHz grade settings
 
+# Starting utilization
+# The grade keeps the outline of the 800 MHz tile, and its 1.0 ns netlist has
+# about 2% more cell area than the 800 MHz one, so it starts at 53.4% on that
+# core instead of 52% (doc/plan.rst, 1 GHz grade).
+set ::plan(target_utilization) 0.534
+
 # Repair targets
 # Placement repair reaches 78 to 91 ps on the draws of the grade, short of a
 # 100 ps aim, so it aims at 75 ps, which every draw reaches. The later stages aim
