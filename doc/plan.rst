@@ -1414,8 +1414,10 @@ Plan of the grade
 -----------------
 
 - Floorplan and macros. The outline, the macro places and orientations, the regions and the pins stay those of the
-  800 MHz tile. The netlist for 1.0 ns derives a core within 1% of the frozen one (6,947 um\ :sup:`2` of cells after
-  scan), so the floorplan's outline check holds as it stands, and ``doc/outline.rst`` is true of both grades.
+  800 MHz tile, and ``doc/outline.rst`` is true of both grades. The netlist for 1.0 ns has 7,041 um\ :sup:`2` of cells
+  after scan, about 2% more than the 800 MHz netlist, so the grade starts at 53.4% on that core instead of 52%. The
+  grade's settings give 53.4% as its starting utilization, from which the floorplan's outline check and the plan
+  check judge it.
 - Pipeline. No stage is rebalanced, so the grade's RTL is the release 1.2 RTL as it stands. No register moves, the
   grade has no ``[[retimed]]`` entry, and its netlist is proved equal to that RTL as for the 800 MHz grade.
 - Threshold voltage and sizing. Synthesis and repair may use every flavour, as at 800 MHz. The SLVT share of the cells
