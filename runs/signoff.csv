@@ -1,24 +1,24 @@
 name,figure,value
 stlb,bench_cycles,3368
-stlb,bench_idle_end_ns,6740
-stlb,bench_idle_start_ns,490
+stlb,bench_idle_end_ns,6733.75
+stlb,bench_idle_start_ns,483.75
 stlb,bench_lookup_rate_pct,100
 stlb,bench_workload_end_ns,8137.5
 stlb,bench_workload_start_ns,4388.37
-stlb,cell_area_um2,8224.46
+stlb,cell_area_um2,8263.39
 stlb,core_area_um2,25227.3
 stlb,die_area_um2,28122.7
-stlb,excepted_endpoints,11616
+stlb,excepted_endpoints,11648
 stlb,exceptions,11
-stlb,hold_slack_ns,0.01842
+stlb,hold_slack_ns,0.018999
 stlb,max_delays_ns,11.25
 stlb,period_ns,1.25
-stlb,power_mw,30.3749
-stlb,setup_slack_ns,0.136136
-stlb,stdcell_power_mw,7.61748
-stlb,synth_cells,44754
-stlb,timed_endpoints,37522
-stlb,wire_length_um,551739
+stlb,power_mw,30.3695
+stlb,setup_slack_ns,0.14342
+stlb,stdcell_power_mw,7.63586
+stlb,synth_cells,44596
+stlb,timed_endpoints,37593
+stlb,wire_length_um,563456
 stlb_1ghz,bench_cycles,3450
 stlb_1ghz,bench_idle_end_ns,5403
 stlb_1ghz,bench_idle_start_ns,403
