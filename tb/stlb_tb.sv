@@ -10,6 +10,7 @@ module stlb_tb;
   localparam int TRAFFIC_HITS = 2;
   localparam int TRAFFIC_MIXED = 3;
   localparam int TRAFFIC_HOLD = 4;
+  localparam int TRAFFIC_FRESH = 5;
 
   // contexts
   localparam logic [7:0] VMID_MAIN = 8'h03;
@@ -33,6 +34,7 @@ module stlb_tb;
     lookup_t request;
     longint present_at;
     int id;
+    int tag;
     bit traffic_miss;
   } queued_t;
 
@@ -44,6 +46,7 @@ module stlb_tb;
     bit retry_ok;
     bit traffic_miss;
     longint deadline;
+    bit overdue;
   } pending_t;
 
   typedef struct {
@@ -182,6 +185,12 @@ module stlb_tb;
   longint accepted_total = 0;
   longint response_total = 0;
 
+  // answer wait limit and in-line answer order
+  longint answer_limit = 0;
+  longint longest_wait = 0;
+  longint latest_hit_accept [2] = '{0, 0};
+  int latest_hit_tag [2] = '{0, 0};
+
   // issue cycles of in-line answers, collected to time an APB write
   bit collect_issue = 0;
   longint issue_cycles [$];
@@ -234,6 +243,7 @@ module stlb_tb;
   int traffic_miss_outstanding = 0;
   int hold_miss_target = 7;
   bit rate_quiet = 0;
+  logic [36:0] fresh_vpn = 37'h0_0010_0000;
 
   // failure reporting
 
@@ -316,6 +326,7 @@ module stlb_tb;
     entry.id = presented_id[port];
     entry.traffic_miss = 0;
     entry.deadline = 0;
+    entry.overdue = 0;
     entry.retry_ok = flush_window || retry_pages.exists(walk_key(request.vpn, request.vmid));
 
     // A fifth lookup to a page can find four waiters on its entry, so RETRY is allowed.
@@ -373,6 +384,15 @@ module stlb_tb;
       end
     end
 
+    // HIT is always an in-line answer, so HITs on a port must follow the accept order
+    if (response.status == STATUS_HIT) begin
+      if (entry.accept_cycle < latest_hit_accept[port])
+        fail($sformatf("HIT left after the in-line answer to tag %0d, which was accepted later in cycle %0d: %s",
+                       latest_hit_tag[port], latest_hit_accept[port], where));
+      latest_hit_accept[port] = entry.accept_cycle;
+      latest_hit_tag[port] = response.tag;
+    end
+
     // directed expectations
     if (expect_status.exists(entry.id) && int'(response.status) != expect_status[entry.id])
       fail($sformatf("expected %s, got %s: %s", status_name(2'(expect_status[entry.id])),
@@ -383,6 +403,8 @@ module stlb_tb;
 
     result_by_id[entry.id] = response;
     result_cycle[entry.id] = cycle;
+    if (cycle - entry.accept_cycle > longest_wait)
+      longest_wait = cycle - entry.accept_cycle;
     if (collect_issue)
       issue_cycles.push_back(cycle - 3);
     response_total++;
@@ -590,7 +612,9 @@ module stlb_tb;
       port_req_valid[port] <= 0;
       return;
     end
-    tag = free_tag(port);
+    tag = port_queue[port][0].tag;
+    if (tag < 0 || tag_busy[port][tag])
+      tag = free_tag(port);
     if (tag < 0) begin
       port_req_valid[port] <= 0;
       return;
@@ -668,6 +692,21 @@ module stlb_tb;
             end
           end
         end
+
+        // answer wait limit
+        if (answer_limit != 0) begin
+          for (int port = 0; port < 2; port++) begin
+            for (int tag = 0; tag < 128; tag++) begin
+              if (pending[port][tag].valid && !pending[port][tag].overdue &&
+                  cycle - pending[port][tag].accept_cycle > answer_limit) begin
+                fail($sformatf("port %0d tag %0d vpn %h accepted in cycle %0d not answered within %0d cycles",
+                               port, tag, pending[port][tag].request.vpn, pending[port][tag].accept_cycle,
+                               answer_limit));
+                pending[port][tag].overdue = 1;
+              end
+            end
+          end
+        end
       end
 
       // drive the next cycle
@@ -729,6 +768,7 @@ module stlb_tb;
     entry.request = request;
     entry.present_at = present_at;
     entry.id = next_id;
+    entry.tag = -1;
     entry.traffic_miss = traffic_miss;
     id = next_id;
     next_id++;
@@ -799,6 +839,11 @@ module stlb_tb;
           request = warm_lookup(port, 1);
         end
       end
+      TRAFFIC_FRESH: begin
+        pages.set_entry(fresh_vpn, VMID_MAIN, ASID_MAIN, plain_page(fresh_vpn, VMID_MAIN, ASID_MAIN, 5'b11111));
+        request = make_lookup(fresh_vpn, VMID_MAIN, ASID_MAIN, ACCESS_READ | ACCESS_PRIVILEGED);
+        fresh_vpn = fresh_vpn + 1;
+      end
       default: return;
     endcase
     push_request(port, request, 0, miss, id);
@@ -813,6 +858,13 @@ module stlb_tb;
   task automatic queue_lookup(int port, logic [36:0] vpn, logic [7:0] vmid, logic [15:0] asid,
                               logic [3:0] access, longint present_at, output int id);
     push_request(port, make_lookup(vpn, vmid, asid, access), present_at, 0, id);
+  endtask
+
+  // Queue a lookup that is offered with the given tag
+  task automatic queue_tagged_lookup(int port, logic [36:0] vpn, logic [7:0] vmid, logic [15:0] asid,
+                                     logic [3:0] access, int tag, longint present_at, output int id);
+    push_request(port, make_lookup(vpn, vmid, asid, access), present_at, 0, id);
+    port_queue[port][$].tag = tag;
   endtask
 
   task automatic wait_result(int id, output lookup_response_t response);
@@ -2039,6 +2091,121 @@ module stlb_tb;
     wait_quiet(64);
   endtask
 
+  // in-line answer order after a held lookup
+
+  // Look up page_a while a prefetch walk for it is out and every miss-queue
+  // entry is in use, then two main hits on the same port. The walker answers
+  // the prefetch walk prefetch_answer cycles after A is accepted, and the walk
+  // of the first busy page entry_answer cycles after.
+  task automatic held_order_case(logic [36:0] stride_base, logic [36:0] busy_base, int prefetch_answer,
+                                 int entry_answer, output lookup_response_t answer_a);
+    lookup_response_t response;
+    logic [31:0] status;
+    logic [36:0] main_page = 37'h0_0000_5500;
+    logic [36:0] page_a = stride_base + 37'(4 * 7);
+    logic [3:0] access = ACCESS_READ | ACCESS_PRIVILEGED;
+    longint now;
+    longint accepted_a;
+    int id;
+    int id_a;
+    int id_b;
+    int id_c;
+
+    // start from reset with the threshold at 0
+    core_reset(8);
+    wait_cycles(20);
+    apb_write(REG_PF_THRESHOLD, 0);
+    pages.set_entry(main_page, VMID_MAIN, ASID_MAIN, plain_page(main_page, VMID_MAIN, ASID_MAIN, 5'b11111));
+    lookup_and_wait(0, main_page, VMID_MAIN, ASID_MAIN, access, response);
+    wait_quiet(32);
+
+    // train a stride of 7 on L1D and hold the prefetch walk of page A
+    pages.set_entry(page_a, VMID_MAIN, ASID_MAIN, plain_page(page_a, VMID_MAIN, ASID_MAIN, 5'b11111));
+    hold_page[walk_key(page_a, VMID_MAIN)] = 1;
+    for (int step = 0; step < 4; step++) begin
+      lookup_and_wait(1, stride_base + 37'(step * 7), VMID_MAIN, ASID_MAIN,
+                      legal_access(stride_base + 37'(step * 7), VMID_MAIN, ASID_MAIN), response);
+      if (step < 3)
+        wait_quiet(32);
+    end
+    wait_walk_seen(page_a, VMID_MAIN, 1, 100);
+
+    // Fill every miss-queue entry with a held walk. The page after the last
+    // one is held as well, in case the predictor picks up the stride.
+    for (int index = 0; index <= 8; index++)
+      hold_page[walk_key(busy_base + 37'(index * 32'h100), VMID_MAIN)] = 1;
+    for (int index = 0; index < 8; index++)
+      queue_lookup(1, busy_base + 37'(index * 32'h100), VMID_MAIN, ASID_MAIN,
+                   legal_access(busy_base + 37'(index * 32'h100), VMID_MAIN, ASID_MAIN), 0, id);
+    wait_cycles(40);
+    apb_read(REG_STATUS, status);
+    if (status[11:8] != 8)
+      fail($sformatf("STATUS shows %0d miss-queue entries in use, expected 8", status[11:8]));
+
+    // offer A, then two main hits in the next two cycles
+    @(negedge clk);
+    now = cycle;
+    accepted_a = now + 2;
+    queue_tagged_lookup(0, page_a, VMID_MAIN, ASID_MAIN, access, 96, now + 1, id_a);
+    queue_tagged_lookup(0, main_page, VMID_MAIN, ASID_MAIN, access, 39, now + 2, id_b);
+    queue_tagged_lookup(0, main_page, VMID_MAIN, ASID_MAIN, access, 27, now + 3, id_c);
+    expect_status[id_b] = STATUS_HIT;
+    expect_status[id_c] = STATUS_HIT;
+
+    // A response presented in cycle N is taken at the edge that ends it
+    release_at[walk_key(page_a, VMID_MAIN)] = accepted_a + prefetch_answer - 1;
+    release_at[walk_key(busy_base, VMID_MAIN)] = accepted_a + entry_answer - 1;
+    wait_result(id_a, answer_a);
+    wait_result(id_b, response);
+    wait_result(id_c, response);
+    if (accept_cycle_by_id[id_a] != accepted_a || accept_cycle_by_id[id_b] != accepted_a + 1 ||
+        accept_cycle_by_id[id_c] != accepted_a + 2)
+      fail($sformatf("A, B and C accepted in cycles %0d, %0d and %0d, expected %0d to %0d", accept_cycle_by_id[id_a],
+                     accept_cycle_by_id[id_b], accept_cycle_by_id[id_c], accepted_a, accepted_a + 2));
+    if (answer_a.status == STATUS_HIT && result_cycle[id_a] > result_cycle[id_b])
+      fail($sformatf("A answered HIT in cycle %0d from its acceptance, after B and C in cycles %0d and %0d",
+                     result_cycle[id_a] - accepted_a, result_cycle[id_b] - accepted_a,
+                     result_cycle[id_c] - accepted_a));
+    $display("[%0t] walks answered in cycles %0d and %0d from A: A %s in cycle %0d, B and C HIT in %0d and %0d",
+             $realtime, prefetch_answer, entry_answer, status_name(answer_a.status), result_cycle[id_a] - accepted_a,
+             result_cycle[id_b] - accepted_a, result_cycle[id_c] - accepted_a);
+
+    // release the other walks
+    hold_page.delete();
+    release_at.delete();
+    wait_quiet(48);
+    expect_walks(page_a, VMID_MAIN, 0, 1, "page A looked up while its prefetch walk was out");
+  endtask
+
+  task automatic test_inline_order();
+    lookup_response_t answer;
+
+    // The prefetch result is in the buffer when A is replayed, so A hits it.
+    walk_latency_min = 10;
+    walk_latency_max = 10;
+    held_order_case(37'h0_0330_0000, 37'h0_0770_0000, 39, 79, answer);
+    if (answer.status != STATUS_HIT)
+      fail($sformatf("A answered %s after the fill of its page, expected HIT", status_name(answer.status)));
+
+    // Answer the walk of the first busy page from four cycles before A is
+    // accepted to three after. Its entry then frees around A's S3 cycle, from
+    // a cycle in which A takes it at once to several cycles after A is held,
+    // and A attaches to the prefetch walk.
+    for (int round = 1; round <= 8; round++) begin
+      held_order_case(37'h0_0330_0000 + 37'(round * 32'h1_0000), 37'h0_0770_0000 + 37'(round * 32'h1_0000), 39,
+                      round - 5, answer);
+      if (answer.status != STATUS_FILLED)
+        fail($sformatf("A answered %s after attaching to its prefetch walk, expected FILLED",
+                       status_name(answer.status)));
+    end
+
+    // restore the threshold and the walker
+    apb_write(REG_PF_THRESHOLD, PF_THRESHOLD_RESET);
+    walk_latency_min = 6;
+    walk_latency_max = 20;
+    check_counters("after the held lookups");
+  endtask
+
   // spaced stride lookup
   predictor_model stride_model;
   buffer_model stride_buffer;
@@ -2841,6 +3008,65 @@ module stlb_tb;
     check_counters("after the saturated port");
   endtask
 
+  // walk order with few walk slots
+
+  // Longest wait for an answer with one walk slot and the walker answering
+  // 30 cycles after it takes a request. Ahead of a lookup are at most three
+  // lookups in the port buffers and three in the pipeline or the hold queue,
+  // each of which needs an entry that a walk frees. Once the lookup holds an
+  // entry, a round-robin pick sends at most seven other walks before its own.
+  // That makes 14 walks. Each takes the walker's 30 cycles and at most 10 more
+  // for the response, the install and the next request, where the RTL needs 4.
+  // Another 40 cycles cover issue and the answer.
+  localparam int WALK_ORDER_LIMIT = 14 * (30 + 10) + 40;
+
+  // Offer a new page on both ports in every cycle that a port buffer has room
+  task automatic walk_order_window(int slots, int window);
+    longint answered_before = response_total;
+
+    // offer new pages with the limit checked
+    apb_write(REG_WALK_SLOTS, slots);
+    longest_wait = 0;
+    answer_limit = WALK_ORDER_LIMIT;
+    traffic_mode[0] = TRAFFIC_FRESH;
+    traffic_mode[1] = TRAFFIC_FRESH;
+    for (int elapsed = 0; elapsed < window; elapsed += 2000) begin
+      wait_cycles(window - elapsed < 2000 ? window - elapsed : 2000);
+      $display("[%0t] WALK_SLOTS %0d: %0d lookups answered, longest wait %0d cycles", $realtime, slots,
+               response_total - answered_before, longest_wait);
+    end
+
+    // drain with the limit still checked
+    traffic_mode[0] = TRAFFIC_OFF;
+    traffic_mode[1] = TRAFFIC_OFF;
+    wait_quiet(32);
+    answer_limit = 0;
+    $display("[%0t] WALK_SLOTS %0d: %0d new pages in %0d cycles, longest wait %0d cycles, limit %0d", $realtime,
+             slots, response_total - answered_before, window, longest_wait, WALK_ORDER_LIMIT);
+  endtask
+
+  task automatic test_walk_order();
+    // start from reset with prefetch off
+    core_reset(8);
+    wait_cycles(20);
+    walk_latency_min = 30;
+    walk_latency_max = 30;
+    walk_stall_per_mille = 0;
+    apb_write(REG_CTRL, CTRL_PROMOTE_EN);
+
+    // run one walk slot, then two and three
+    walk_order_window(1, 8000);
+    walk_order_window(2, 3000);
+    walk_order_window(3, 3000);
+
+    // restore the registers and the walker
+    apb_write(REG_WALK_SLOTS, WALK_SLOTS_RESET);
+    apb_write(REG_CTRL, CTRL_RESET);
+    walk_latency_min = 6;
+    walk_latency_max = 20;
+    check_counters("after the walk order windows");
+  endtask
+
   task automatic test_apb_core_reset();
     logic [31:0] data;
     logic [31:0] issued;
@@ -3502,9 +3728,15 @@ module stlb_tb;
         test_gate();
       end
       "same_page": test_same_page();
-      "hold": test_hold();
+      "hold": begin
+        test_hold();
+        test_inline_order();
+      end
       "stride": test_stride();
-      "starve": test_starve();
+      "starve": begin
+        test_starve();
+        test_walk_order();
+      end
       "apb_core_reset": test_apb_core_reset();
       "context": test_context();
       "flush": test_flush();
