@@ -838,6 +838,9 @@ Flush against traffic
    * - A miss-queue entry has not sent its walk yet
      - It becomes stale and sends nothing. A walk request already presented on ``ptw_req_valid`` stays until the
        walker takes it, and its result is dropped.
+   * - A demand walk is loaded into the walk request register in the cycle of the clear
+     - It is presented on ``ptw_req_valid`` after the clear as a stale walk, and its result is dropped. Its lookups
+       can be answered RETRY before the walker takes it.
    * - Lookups are held because the miss queue was full
      - They stay held and are tried again after the flush. The predictor state is also kept.
    * - A walk response arrives in the cycle of the clear

@@ -174,6 +174,7 @@ module stlb_tb;
   int pending_total = 0;
   int outstanding_by_page [page_key_t];
   int outstanding_by_access [bit [48:0]];
+  bit flushed_access [bit [48:0]];
   bit retry_pages [bit [44:0]];
   bit flush_window = 0;
   bit deadline_check = 0;
@@ -303,6 +304,8 @@ module stlb_tb;
       if (outstanding_by_page[key] <= 0)
         outstanding_by_page.delete(key);
     end
+    if (flush_window)
+      flushed_access[access_key(entry.request)] = 1;
     if (outstanding_by_access.exists(access_key(entry.request))) begin
       outstanding_by_access[access_key(entry.request)]--;
       if (outstanding_by_access[access_key(entry.request)] <= 0)
@@ -485,7 +488,9 @@ module stlb_tb;
     end else begin
       if (request.walk_id >= 8)
         fail({"demand walk outside IDs 0..7: ", where});
-      if (!outstanding_by_access.exists({request.access, request.vmid, request.vpn}))
+      // A walk loaded in the cycle of a flush is presented after its lookup was answered RETRY.
+      if (!outstanding_by_access.exists({request.access, request.vmid, request.vpn}) &&
+          !flushed_access.exists({request.access, request.vmid, request.vpn}))
         fail({"demand walk whose access bits belong to no waiting lookup: ", where});
     end
 
@@ -1150,6 +1155,7 @@ module stlb_tb;
         fail("FLUSH_BUSY never cleared");
     end
     flush_window = 0;
+    flushed_access.delete();
     pages.forget_retired();
     $display("[%0t] flush finished after %0d polls", $realtime, polls);
   endtask
