@@ -12,6 +12,7 @@ set ::plan(target_utilization) 0.534
 # at 60 ps, and after extraction each layout is repaired up to that figure, since
 # detailed routing took 4 to 17 ps from the draws (runs/r43-grade-draws.rst).
 set ::placement_target 75
+set ::recover_to_target 0
 set ::setup_target 60
 set ::extracted_repair_floor 60
 

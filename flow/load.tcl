@@ -75,11 +75,14 @@ proc follow_port_budgets {} {
 # above the 80 ps of release 1.0, so the target is 125 ps (runs/r27).
 set ::setup_target 125
 
-# Aim placement repair above the slack that placements reach unrepaired
-# Placements of release 1.1 reach 127 to 149 ps unrepaired, so placement repair
-# aims at 160 ps, and every placement is repaired to one figure, as the later
-# stages are to theirs (runs/r26, runs/r27).
-set ::placement_target 160
+# Repair every placement to one figure
+# Placement repair of the release 1.6 RTL stops at 147 to 153 ps on the walk
+# request path from the miss queue's pick, and a placement that lands above that
+# keeps up to 175 ps, so the figure would spread with the draw. Repair aims at
+# 145 ps, and slack above it is given back by downsizing, so that every placement
+# ends near 145 ps and the stage figure foretells sign-off (runs/r60).
+set ::placement_target 145
+set ::recover_to_target 1
 
 # Take the settings of another speed grade
 if {[info exists ::env(GRADE_TCL)] && $::env(GRADE_TCL) ne ""} {
