@@ -462,7 +462,8 @@ Later metal ECOs
 ================
 
 Every tile carries 504 spare cells in 24 groups, so a later change can be made in the metal layers alone with
-``make metal-eco`` and ``ECO_CHOICE=slack`` (``doc/metal_eco.rst``). The stage chooses the spares by the slack of
+``make metal-eco`` and ``ECO_CHOICE=slack`` (``doc/metal_eco.rst``). That stage runs at commit ``fdf8ec0`` on a
+release 1.1 base and has not been run on a release 1.6 layout. The stage chooses the spares by the slack of
 the paths through the patch. The change of release 1.2, made in this way on four release 1.1 bases of each tile,
 cost the following setup at sign-off (run r57):
 

@@ -9,6 +9,11 @@ spares into a patch without adding, removing, moving or resizing any cell. The R
 bit 1 and gates the promotion request of the lookup with it, while training and the duplicate check keep the
 ungated request.
 
+The stage and its checks run at commit ``fdf8ec0``, where ``rtl/`` is release 1.1 and the Makefile includes
+``flow/metal_eco.mk``. From release 1.6 on, ``rtl/`` holds the change and every tile is laid out from it, so the
+stage's scripts, patch and spare map stay in the tree outside the build and CI, and they have not been run on a
+release 1.6 layout.
+
 Running it
 ==========
 

@@ -1064,8 +1064,11 @@ Release 1.1 changed the RTL for power (runs r14 to r16), for the sign-off RTL ch
 enables in a four-state netlist run (run r21), and the design review's release 1.1 rows cover it. Its RTL is frozen
 again at commit ``7df0c6b``, which run r23 signed off, with the outline, the macro places and the pins of release 1.0.
 
-Release 1.2 is a metal-only change on that frozen RTL. ``rtl/`` stays as it is at ``7df0c6b``, so that make rebuilds
-the base layout, and the change is the patch ``eco/promote_en.patch``, which make applies to a copy.
+Release 1.2 was a metal-only change on that frozen RTL, the patch ``eco/promote_en.patch``. Release 1.6 takes that
+change into ``rtl/`` and mends two defects of the queues' order: the miss queue and the prefetch queue pick round-robin
+instead of lowest entry first, and the lookups behind a held lookup of the same port are held with it. Every tile is
+laid out anew from this RTL. The metal ECO stage, its spare choice and its checks run at commit ``fdf8ec0``, on the
+release 1.1 base, and stay in the tree outside the build.
 
 Spare cells and metal ECOs
 ==========================
