@@ -305,6 +305,9 @@ A lookup's S1 slot is the first cycle after earlier lookups from its port have i
 * the other port has its turn, because the two ports alternate when both have a lookup,
 * the port has a miss response that has waited four cycles, which takes away one slot from the port.
 
+A lookup that is held, or held behind a held lookup of its port, is issued again from the hold queue, and that replay
+is then its S1 slot.
+
 In-line answers leave on each port in the order the lookups were accepted. Miss responses (FILLED, FAULT or RETRY after
 a walk or a flush) leave one per port per cycle, only in a cycle in which the last pipeline stage (S3) holds no lookup
 from that port, whether that lookup is answered in line or not. They can come before or after the answers to later

@@ -23,22 +23,22 @@ stlb_1ghz,bench_cycles,3450
 stlb_1ghz,bench_idle_end_ns,5403
 stlb_1ghz,bench_idle_start_ns,403
 stlb_1ghz,bench_lookup_rate_pct,100
-stlb_1ghz,bench_workload_end_ns,6748
-stlb_1ghz,bench_workload_start_ns,3748.37
-stlb_1ghz,cell_area_um2,8311.29
+stlb_1ghz,bench_workload_end_ns,6768
+stlb_1ghz,bench_workload_start_ns,3768.37
+stlb_1ghz,cell_area_um2,8446.65
 stlb_1ghz,core_area_um2,25227.3
 stlb_1ghz,die_area_um2,28122.7
-stlb_1ghz,excepted_endpoints,11614
+stlb_1ghz,excepted_endpoints,11648
 stlb_1ghz,exceptions,11
-stlb_1ghz,hold_slack_ns,0.024619
+stlb_1ghz,hold_slack_ns,0.024951
 stlb_1ghz,max_delays_ns,11
 stlb_1ghz,period_ns,1
-stlb_1ghz,power_mw,37.4362
-stlb_1ghz,setup_slack_ns,0.068857
-stlb_1ghz,stdcell_power_mw,9.50332
-stlb_1ghz,synth_cells,45580
-stlb_1ghz,timed_endpoints,37505
-stlb_1ghz,wire_length_um,559213
+stlb_1ghz,power_mw,37.3017
+stlb_1ghz,setup_slack_ns,0.062732
+stlb_1ghz,stdcell_power_mw,9.35268
+stlb_1ghz,synth_cells,46264
+stlb_1ghz,timed_endpoints,37593
+stlb_1ghz,wire_length_um,563760
 stlb_1ghz_eco,bench_cycles,3450
 stlb_1ghz_eco,bench_idle_end_ns,5403
 stlb_1ghz_eco,bench_idle_start_ns,403
