@@ -36,15 +36,6 @@ set ::spares_fixed 1
 set ::recover_to_target 1
 set ::setup_target 165
 
-# Port budgets
-# Every stage after the tree reads the constraints again on its own parasitics,
-# so that the walker port budgets count from the register that sign-off would
-# pick. Picked at load, with no parasitics, the same walker path read 175.0 ps in
-# the flow against 193.1 ps at sign-off on one draw, and 166.6 against 163.1 ps on
-# another, which spread the stage margins by up to 27.6 ps
-# (runs/r55-compact-margins.rst).
-set ::port_budgets_on_wires 1
-
 # Routing
 # The hold buffers of the global-route stage left one horizontal track over above
 # bank 0 on one draw in four, so up to four overflowing tracks go on to detailed

@@ -12,9 +12,14 @@ set ::plan(target_utilization) 0.534
 # at 60 ps, and after extraction each layout is repaired up to that figure, since
 # detailed routing took 4 to 17 ps from the draws (runs/r43-grade-draws.rst).
 set ::placement_target 75
-set ::recover_to_target 0
 set ::setup_target 60
 set ::extracted_repair_floor 60
+
+# Keep the 800 MHz tile's placement recovery and budget pick out
+# The grade's stage margins hold with placement repair to 75 ps and the port
+# budgets picked at load (runs/r46, runs/r60), so its layout stays as it is.
+set ::recover_to_target 0
+set ::port_budgets_on_wires 0
 
 # Halve the M8 strap pitch
 # The 800 MHz grid at 1 GHz power drops 14.0 mV on VSS in the north band, above

@@ -84,6 +84,13 @@ set ::setup_target 125
 set ::placement_target 145
 set ::recover_to_target 1
 
+# Pick the port budgets' reference register on each stage's parasitics
+# Picked at load, with no parasitics, the walker input paths of the release 1.6
+# layouts read 118.2 ps in the flow against 145.7 ps at sign-off on one draw and
+# 125.3 against 119.4 ps on another, as on the compact tile before
+# (runs/r55-compact-margins.rst, runs/r60-release-1-6.rst).
+set ::port_budgets_on_wires 1
+
 # Take the settings of another speed grade
 if {[info exists ::env(GRADE_TCL)] && $::env(GRADE_TCL) ne ""} {
   source $::env(GRADE_TCL)
