@@ -36,6 +36,13 @@ set ::spares_fixed 1
 set ::recover_to_target 1
 set ::setup_target 165
 
+# Aim placement repair above every draw
+# Placement repair of the release 1.6 RTL stops at 143 to 171 ps on the walker
+# input paths into the walk request register. Aimed at 145 ps, it acted on some
+# draws and not on others, and the placement figures spread by 34.1 ps against
+# sign-off (runs/r60-release-1-6.rst), so it aims at 160 ps, as before.
+set ::placement_target 160
+
 # Routing
 # The hold buffers of the global-route stage left one horizontal track over above
 # bank 0 on one draw in four, so up to four overflowing tracks go on to detailed
