@@ -1026,9 +1026,13 @@ its own extraction. The estimates are set so that a stage's WNS foretells the si
 - Repair. Setup repair after placement aims at 125 ps, and hold repair keeps that much setup slack, so that hold
   buffers do not spend the setup slack of a path that they share. After the repairs of global route, the slack above
   125 ps goes back to power and area, so that every layout leaves global route near the same slack
-  (``runs/r11-stage-margins.rst``). Placement repair aims at 160 ps. Each target lies above the slack that layouts
-  of the release 1.1 RTL reach at that stage unrepaired, so every layout is repaired to it
-  (``runs/r26-placement-target.rst``, ``runs/r27-repair-targets.rst``). Release 1.0 used 80 ps at every stage.
+  (``runs/r11-stage-margins.rst``). Each later target lies above the slack that layouts reach at that stage
+  unrepaired, so every layout is repaired to it (``runs/r26-placement-target.rst``, ``runs/r27-repair-targets.rst``).
+  Placement repair of the release 1.6 RTL stops at 147 to 153 ps on the walker input paths into the walk request
+  register, while other draws keep up to 175 ps, so placement repair aims at 145 ps and gives back the slack above it
+  by downsizing. From the tree on, each stage reads the constraints again on its own parasitics, so that the port
+  budgets count from the register that sign-off would pick (``runs/r60-release-1-6.rst``). Release 1.0 used 80 ps at
+  every stage.
   Hold repair aims at 25 ps after the clock tree and
   at global route, and the ECO repairs any hold slack under 15 ps towards 20 ps. The sign-off command's notes on
   closing for ASAP7 (section "asap7, at 20,000 cells and more") report hold 4 to 6 ps worse inside a chip top than in
@@ -1638,8 +1642,8 @@ which drives the whole clock net before the tree is built, and the averages were
 Repair, spares and margins
 --------------------------
 
-- Repair targets. Placement repair aims at 160 ps, as on the 800 MHz tile, and every later stage at 165 ps, against
-  125 ps on the 800 MHz tile. Compact placements and trees leave 150 to 200 ps unrepaired, so the compact placement
+- Repair targets. Placement repair aims at 160 ps, above what every draw of the release 1.6 RTL reaches, and every
+  later stage at 165 ps, against 145 ps and 125 ps on the 800 MHz tile. Compact placements and trees leave 150 to 200 ps unrepaired, so the compact placement
   and tree stages also give back the slack above their targets by downsizing and higher threshold voltage
   (``repair_timing -recover_power``), as the global-route stage does on every tile. With the common 125 ps aim the
   trees of four draws ended at 141 to 155 ps and the routes at 126 to 167 ps, each at its own figure, so the stage

@@ -128,6 +128,32 @@ r59   00505bb release,     +177.0 ps    0         +20.1 ps 0         0     8,031
               three tiles                                                             all three tiles
 CI    b60f377 CI, clean    n/a          n/a       n/a      n/a       n/a   n/a        passed in 732 s
               clone
+r60   a5d06cd sign-off,    +143.4 ps    0         +19.0 ps 0         0     8,263      SIGNOFF FAIL,
+              800 MHz                                                                 faults; stage
+              first layout                                                            margin -34.3 ps
+r60   3c62966 slack, 3     +135.9 to    0         +17.4 to 0         n/a   n/a        spread 26.8 ps
+              800 MHz      +149.2 ps              +19.8 ps                            at placement
+              draws
+r60   615bcc7 slack, 3     +119.4 to    0         +14.4 to 0         n/a   n/a        spread 45.8 ps
+              800 MHz      +145.7 ps              +20.2 ps                            at global route
+              draws
+r60   b09175d slack, 3     +133.6 to    0         +15.9 to 0         n/a   n/a        spread 17.4 ps,
+              800 MHz      +147.4 ps              +17.2 ps                            margins set
+              draws
+r60   615bcc7 slack, 3     +165.3 to    0         +20.9 to 0         n/a   n/a        spread 34.1 ps
+              compact      +171.5 ps              +24.3 ps                            at placement
+              draws
+r60   838c7e9 slack, 3     +168.7 to    0         +16.3 to 0         n/a   n/a        spread 20.8 ps,
+              compact      +186.8 ps              +22.8 ps                            margins set
+              draws
+r60   0a2e764 sign-off,    +151.7 ps    0         +17.1 ps 0         0     8,216      SIGNOFF PASS
+              800 MHz
+r60   5212815 sign-off,    +177.0 ps    0         +20.8 ps 0         0     8,040      SIGNOFF PASS
+              compact
+r60   5212815 sign-off,    +62.7 ps     0         +25.0 ps 0         0     8,447      GRADE_ROW
+              1 GHz
+CI    5212815 CI, clean    n/a          n/a       n/a      n/a       n/a   n/a        passed in 540 s
+              clone
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
@@ -183,3 +209,9 @@ give the range of the slack choice's ECO layouts at sign-off (table ``r57-eco-dr
 run of all three tiles from a clean checkout, with the final pictures ``r59-final-*.png``, and its columns give the
 compact tile. The CI row is ``.ci/run`` on a clean clone with an empty home folder, run beside the release run; no CI
 time was recorded for release 1.4.
+
+Release 1.6 runs have the record ``r60-release-1-6.rst``. r60 lays every tile out from the mended RTL, draws seeds 2
+to 4 of the 800 MHz and compact flows for their stage margins in three and two attempts, and signs off the default
+draw of each tile with ``--record`` (pictures ``r60-800mhz.png``, ``r60-1ghz.png`` and ``r60-compact.png``). The
+first 800 MHz row is the layout before the flow changes of r60. No release run from a clean checkout was made for
+release 1.6.
