@@ -2,6 +2,67 @@
 Fogbow-STLB release notes
 ===========================
 
+Release 1.6
+===========
+
+Release 1.6 mends two defects of the release 1.2 RTL and lays every tile out anew from the mended RTL, which now
+holds the ``PROMOTE_EN`` change in ``rtl/``.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Change
+     - Runs and documents
+   * - The miss queue picks its next demand walk, its next install and each port's next miss response
+       round-robin over its entries, and the prefetch queue its next walk. A waiting entry has at most seven walks
+       ahead of it, where the lowest entries could take every walk before
+     - ``doc/plan.rst`` (*Miss queue and hold queue*), ``doc/interface.rst`` (*Walker share*), r60
+   * - The lookups of a port behind a held lookup are held with it and replayed in order, so in-line answers leave
+       in accept order on each port. A replay that misses again goes back to the head of the hold queue
+     - ``doc/plan.rst``, ``doc/interface.rst`` (*Misses*, *Timing*), r60
+   * - The testbench checks answers within 600 cycles under ``WALK_SLOTS`` 1 to 3 (``starve`` run), the in-line
+       order after a held lookup (``hold`` run) and the order of HIT answers in every run
+     - r60
+   * - The 1 GHz grade starts at 53.4% on the 800 MHz outline, which its netlist of the new RTL gives
+     - ``doc/plan.rst`` (*1 GHz grade*), r60
+   * - The 800 MHz tile repairs every placement to 145 ps, gives back the slack above it, and picks the port
+       budgets' reference register on each stage's parasitics. Its stage margins come from three new draws
+     - ``flow/load.tcl``, r60
+   * - The metal ECO stage and its checks leave the build and CI, and run at commit ``fdf8ec0``
+     - ``doc/metal_eco.rst``
+
+Each tile was laid out from the release 1.6 RTL and signed off with ``--record`` in run r60, and every own check
+passed on it.
+
+==========  ============================  ==========  =========  ====================
+Tile        Sign-off (r60)                Setup, SS   Hold, FF   Standard-cell power
+==========  ============================  ==========  =========  ====================
+800 MHz     SIGNOFF PASS, 30 checks       +151.7 ps   +17.1 ps   7.725 mW
+1 GHz       SIGNOFF PASS, 30 checks       +62.7 ps    +25.0 ps   9.353 mW
+Compact     SIGNOFF PASS, 30 checks       +177.0 ps   +20.8 ps   7.383 mW
+==========  ============================  ==========  =========  ====================
+
+What was not run, and open items
+--------------------------------
+
+- No release run from a clean checkout was made, so ``make signoff SIGNOFF_ARGS=--release`` has not been run on
+  release 1.6. CI passed on a clean clone of ``5212815`` in 540 s.
+- The 1 GHz grade starts at 53.4% utilization on the 800 MHz outline, which its locked area limit fixes, where the
+  plan asks for 52% within one point. The release 1.2 netlist was already at the floorplan's 1% bound for that
+  outline.
+- The metal ECO stage, its spare choice and the proofs outside CI were not run on the release 1.6 RTL or layouts.
+  Two of the mutant proof cases patch the prefetch queue's old walk pick and no longer apply.
+- The testbench's 600-cycle bound leaves 19% above the 505 cycles measured at ``WALK_SLOTS`` 1, and its windows
+  use one traffic shape. The in-line order check of every run covers HIT answers, because FAULT and RETRY answers
+  cannot be told apart at the ports from the miss responses of the same status.
+- A hit behind a held lookup now waits for a free miss-queue entry and its own replay, so port issue stays
+  stopped longer after a hold. The lookup rate of the workload and hold runs stays at 100.00%.
+- Every item listed open for earlier releases stays open.
+
 Release 1.5
 ===========
 

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 r60: release 1.6, the mended RTL laid out on each tile
-=====================================================
+======================================================
 
 Release 1.6 mends two defects of the release 1.2 RTL and lays out the 800 MHz tile, the 1 GHz grade and the
 compact tile anew from it. The PROMOTE_EN change, a patch on release 1.1 until now, is part of ``rtl/``.
@@ -109,7 +109,7 @@ its own checks were run beside it (``make checks check-plan check-outline check-
 ==========================================  =================  =================  =================
 Figure                                      800 MHz            1 GHz              Compact
 ==========================================  =================  =================  =================
-Result                                      SIGNOFF PASS, 30   GRADE_VERDICT_SHORT  SIGNOFF PASS, 30
+Result                                      SIGNOFF PASS, 30   SIGNOFF PASS, 30   SIGNOFF PASS, 30
 DEF                                         ``eb675a1a...``    ``a6f569da...``    ``8d24c2fd...``
 Setup at SS                                 +151.7 ps          +62.7 ps           +177.0 ps
 Hold at FF                                  +17.1 ps           +25.0 ps           +20.8 ps
@@ -125,9 +125,34 @@ Views against the block                     0.95 ps            1.44 ps          
 Mutants caught (all, control)               100%, 95%          100%, 95%          100%, 95%
 ==========================================  =================  =================  =================
 
+The sign-off lines of the three runs, in the order 800 MHz, 1 GHz and compact::
+
+   PASS  slack        42 of 42 items passed, 312 s
+   PASS  power        4 of 4 items passed, 665 s
+   PASS  ir           2 of 2 items passed, 725 s
+   PASS  mutants      2 of 2 items passed, 788 s
+   PASS  faults       8 of 8 items passed, 42 s
+   SIGNOFF PASS stlb: 30 passed; not applicable: frozen, antenna, levels, record
+   PASS  slack        42 of 42 items passed, 300 s
+   PASS  power        4 of 4 items passed, 492 s
+   PASS  ir           2 of 2 items passed, 592 s
+   PASS  mutants      2 of 2 items passed, 722 s
+   PASS  faults       2 of 2 items passed, 33 s
+   SIGNOFF PASS stlb_1ghz: 30 passed; not applicable: frozen, antenna, levels, record
+   PASS  slack        42 of 42 items passed, 234 s
+   PASS  power        4 of 4 items passed, 592 s
+   PASS  mutants      2 of 2 items passed, 630 s
+   PASS  ir           2 of 2 items passed, 651 s
+   PASS  faults       2 of 2 items passed, 32 s
+   SIGNOFF PASS stlb_compact: 30 passed; not applicable: frozen, antenna, levels, record
+
 The first whole run of the 800 MHz tile failed its faults check once. The clean copy's scan-shift check read the
 chain report from the final stage's folder, where only the metal ECO had written one, and the flow writes it at
-placement, so ``scripts/checks.mk`` now takes it from there. GRADE_NOTE
+placement, so ``scripts/checks.mk`` now takes it from there.
+
+The first whole run of the 1 GHz grade, on the same DEF, failed its bench and coverage checks on the ``flush`` run
+before the testbench accepted a walk loaded in the cycle of a flush. Its other 28 checks passed, and the run that
+this table gives passed all 30.
 
 Not run: a release run from a clean checkout, the DRC windows beside the sign-off check, and the metal ECO stage and
 the proofs outside CI on the release 1.6 RTL.

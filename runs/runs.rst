@@ -150,7 +150,7 @@ r60   0a2e764 sign-off,    +151.7 ps    0         +17.1 ps 0         0     8,216
               800 MHz
 r60   5212815 sign-off,    +177.0 ps    0         +20.8 ps 0         0     8,040      SIGNOFF PASS
               compact
-r60   5212815 sign-off,    +62.7 ps     0         +25.0 ps 0         0     8,447      GRADE_ROW
+r60   5212815 sign-off,    +62.7 ps     0         +25.0 ps 0         0     8,447      SIGNOFF PASS
               1 GHz
 CI    5212815 CI, clean    n/a          n/a       n/a      n/a       n/a   n/a        passed in 540 s
               clone

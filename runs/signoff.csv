@@ -5,20 +5,20 @@ stlb,bench_idle_start_ns,483.75
 stlb,bench_lookup_rate_pct,100
 stlb,bench_workload_end_ns,8137.5
 stlb,bench_workload_start_ns,4388.37
-stlb,cell_area_um2,8263.39
+stlb,cell_area_um2,8215.82
 stlb,core_area_um2,25227.3
 stlb,die_area_um2,28122.7
 stlb,excepted_endpoints,11648
 stlb,exceptions,11
-stlb,hold_slack_ns,0.018999
+stlb,hold_slack_ns,0.017144
 stlb,max_delays_ns,11.25
 stlb,period_ns,1.25
-stlb,power_mw,30.3695
-stlb,setup_slack_ns,0.14342
-stlb,stdcell_power_mw,7.63586
+stlb,power_mw,30.4619
+stlb,setup_slack_ns,0.15174
+stlb,stdcell_power_mw,7.72534
 stlb,synth_cells,44596
 stlb,timed_endpoints,37593
-stlb,wire_length_um,563456
+stlb,wire_length_um,565294
 stlb_1ghz,bench_cycles,3450
 stlb_1ghz,bench_idle_end_ns,5403
 stlb_1ghz,bench_idle_start_ns,403
@@ -80,25 +80,25 @@ stlb_base,synth_cells,45042
 stlb_base,timed_endpoints,37517
 stlb_base,wire_length_um,550695
 stlb_compact,bench_cycles,3368
-stlb_compact,bench_idle_end_ns,6740
-stlb_compact,bench_idle_start_ns,490
+stlb_compact,bench_idle_end_ns,6733.75
+stlb_compact,bench_idle_start_ns,483.75
 stlb_compact,bench_lookup_rate_pct,100
 stlb_compact,bench_workload_end_ns,8137.5
 stlb_compact,bench_workload_start_ns,4388.37
-stlb_compact,cell_area_um2,8031.23
+stlb_compact,cell_area_um2,8039.79
 stlb_compact,core_area_um2,23201.6
 stlb_compact,die_area_um2,23882.5
-stlb_compact,excepted_endpoints,11614
+stlb_compact,excepted_endpoints,11648
 stlb_compact,exceptions,11
-stlb_compact,hold_slack_ns,0.02008
+stlb_compact,hold_slack_ns,0.020813
 stlb_compact,max_delays_ns,11.25
 stlb_compact,period_ns,1.25
-stlb_compact,power_mw,29.8785
-stlb_compact,setup_slack_ns,0.176963
-stlb_compact,stdcell_power_mw,7.13105
-stlb_compact,synth_cells,44754
-stlb_compact,timed_endpoints,37505
-stlb_compact,wire_length_um,522014
+stlb_compact,power_mw,30.1201
+stlb_compact,setup_slack_ns,0.177042
+stlb_compact,stdcell_power_mw,7.3827
+stlb_compact,synth_cells,44596
+stlb_compact,timed_endpoints,37593
+stlb_compact,wire_length_um,528796
 stlb_compact_eco,bench_cycles,3368
 stlb_compact_eco,bench_idle_end_ns,6740
 stlb_compact_eco,bench_idle_start_ns,490
