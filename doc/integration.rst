@@ -461,11 +461,11 @@ ECOs* for what a change of the size of release 1.2 costs on it.
 Later metal ECOs
 ================
 
-Every tile carries 504 spare cells in 24 groups, so a later change can be made in the metal layers alone with
-``make metal-eco`` and ``ECO_CHOICE=slack`` (``doc/metal_eco.rst``). That stage runs at commit ``fdf8ec0`` on a
-release 1.1 base and has not been run on a release 1.6 layout. The stage chooses the spares by the slack of
-the paths through the patch. The change of release 1.2, made in this way on four release 1.1 bases of each tile,
-cost the following setup at sign-off (run r57):
+The 800 MHz and compact tiles carry 504 spare cells in 24 groups and the 1 GHz grade 525 in 25 (release 1.6), so a later
+change can be made in the metal layers alone with ``make metal-eco`` and ``ECO_CHOICE=slack`` (``doc/metal_eco.rst``).
+That stage runs at commit ``fdf8ec0`` on a release 1.1 base and has not been run on a release 1.6 layout. The stage
+chooses the spares by the slack of the paths through the patch. The change of release 1.2, made in this way on four
+release 1.1 bases of each tile, cost the following setup at sign-off (run r57):
 
 ==========  ======================  ======================  ==================================
 Tile        Slack choice            Distance choice         Setup the tile keeps
