@@ -50,7 +50,7 @@ What was not run, and open items
 --------------------------------
 
 - No release run from a clean checkout was made, so ``make signoff SIGNOFF_ARGS=--release`` has not been run on
-  release 1.6. CI passed on a clean clone of ``5212815`` in 540 s.
+  release 1.6. CI passed on a clean clone of ``8d45e2d`` in 458 s.
 - The 1 GHz grade starts at 53.4% utilization on the 800 MHz outline, which its locked area limit fixes, where the
   plan asks for 52% within one point. The release 1.2 netlist was already at the floorplan's 1% bound for that
   outline.

@@ -154,6 +154,8 @@ r60   5212815 sign-off,    +62.7 ps     0         +25.0 ps 0         0     8,447
               1 GHz
 CI    5212815 CI, clean    n/a          n/a       n/a      n/a       n/a   n/a        passed in 540 s
               clone
+CI    8d45e2d CI, clean    n/a          n/a       n/a      n/a       n/a   n/a        passed in 458 s
+              clone
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
