@@ -193,7 +193,8 @@ flip-flops reset synchronously, so both clocks must run while the resets are ass
    * - ``rst_n``
      - The L1 and walker handshake outputs fall at once. The queues, the valid bits, the predictor, the registers and
        the counters return to their reset values, and lookups and walks in flight are forgotten without responses. The
-       L1 TLBs and the page walker must share this reset. An APB access that meets it ends with an error.
+       L1 TLBs and the page walker must share this reset. An APB access that meets it ends as *Fogbow-STLB
+       interface* gives under APB access during a reset.
    * - ``presetn``
      - ``apb_pready`` falls at once, and the APB side of the bridge is reset. No register changes, and lookups and
        walks go on.

@@ -485,7 +485,7 @@ Every access either completes with ``apb_pslverr`` low and has its effect exactl
 * an address that is not in the register map,
 * a write to ID, STATUS or PARAMS,
 * a write of a value outside the legal range of WALK_SLOTS or PF_SHARE,
-* an access that meets a core reset, as given under `Requests that meet`_.
+* an access that meets a core reset, as given under `APB access during a reset`_.
 
 The range checks apply to the whole 32-bit write value. Bits that a register does not define read 0, and writes to
 them are ignored, also in CTRL and PF_THRESHOLD.
@@ -895,10 +895,11 @@ APB access during a reset
 
    * - Case
      - Outcome
-   * - An access starts while the core is in reset
+   * - An access starts while the core is in reset, at least two ``pclk`` cycles before the reset ends
      - It waits with ``apb_pready`` low until the core is out of reset, then completes with ``apb_pslverr`` high and no
        effect.
-   * - An access overlaps the start or end of a core reset, or starts within a few ``clk`` cycles after one
+   * - An access overlaps the start of a core reset, starts less than two ``pclk`` cycles before its end, or starts
+       within a few ``clk`` cycles after one
      - It completes either way, and with ``apb_pslverr`` high it has had no effect.
    * - An access is cut by an APB reset
      - It may or may not take effect. If it does, it takes effect exactly as issued.
