@@ -488,7 +488,10 @@ bits, the registers and counters, and the responses pending. The walker and the 
 response to a request from before the reset arrives after it, and no L1 waits for a response across it. On the APB
 side an access waits with ``apb_pready`` low. When the core side comes out of reset it waits two cycles for its
 request synchronizer to fill and looks at the request once. A request that is already high may be from before the
-reset, so it is answered with an error and nothing is performed. A low request makes the core side normal.
+reset, so it is answered with an error and nothing is performed. A low request makes the core side normal. The APB
+side raises its request two ``pclk`` edges after an access starts, so an access that starts less than two ``pclk``
+cycles before the end of the reset may raise it after that look and is then performed normally. Either way it is
+performed once or not at all.
 
 An APB reset alone changes no register and does not disturb lookups or walks. The APB side drops its request, and the
 core side drops its acknowledge when it sees that. After the reset the APB side raises no request until it sees the
@@ -1068,11 +1071,11 @@ Release 1.1 changed the RTL for power (runs r14 to r16), for the sign-off RTL ch
 enables in a four-state netlist run (run r21), and the design review's release 1.1 rows cover it. Its RTL is frozen
 again at commit ``7df0c6b``, which run r23 signed off, with the outline, the macro places and the pins of release 1.0.
 
-Release 1.2 was a metal-only change on that frozen RTL, the patch ``eco/promote_en.patch``. Release 1.6 takes that
-change into ``rtl/`` and mends two defects of the queues' order: the miss queue and the prefetch queue pick round-robin
-instead of lowest entry first, and the lookups behind a held lookup of the same port are held with it. Every tile is
-laid out anew from this RTL. The metal ECO stage, its spare choice and its checks run at commit ``fdf8ec0``, on the
-release 1.1 base, and stay in the tree outside the build.
+Release 1.2 was a metal-only change on that frozen RTL, the patch ``eco/promote_en.patch``. In release 1.6 ``rtl/``
+holds that change, the miss queue and the prefetch queue pick round-robin over their entries (*Miss queue and hold
+queue*), and the lookups behind a held lookup of the same port are held with it. Every tile is laid out from this RTL,
+and *Fogbow-STLB release notes* give what changed from release 1.2. The metal ECO stage, its spare choice and its
+checks run at commit ``fdf8ec0``, on the release 1.1 base, and stay in the tree outside the build.
 
 Spare cells and metal ECOs
 ==========================
