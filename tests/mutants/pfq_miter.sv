@@ -135,6 +135,7 @@ module pfq_miter
                && u_original.s3_bypass_q == u_mutant.s3_bypass_q
                && u_original.previous_enqueue_q == u_mutant.previous_enqueue_q
                && u_original.previous_index_q == u_mutant.previous_index_q
+               && u_original.send_pointer_q == u_mutant.send_pointer_q
                && u_original.fill_state_q == u_mutant.fill_state_q
                && u_original.fill_age_q == u_mutant.fill_age_q
                && u_original.fill_vpn_q == u_mutant.fill_vpn_q
