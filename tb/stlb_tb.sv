@@ -47,6 +47,7 @@ module stlb_tb;
     bit traffic_miss;
     longint deadline;
     bit overdue;
+    bit flush_retry;
   } pending_t;
 
   typedef struct {
@@ -55,7 +56,22 @@ module stlb_tb;
     longint accept_cycle;
     longint due;
     bit stale_ok;
+    bit superseded;
   } walk_t;
+
+  typedef struct {
+    walk_request_t request;
+    walk_response_t response;
+    longint answer_cycle;
+    bit superseded;
+  } answered_walk_t;
+
+  typedef struct {
+    longint request_cycle;
+    logic [5:0] walk_id;
+    logic [3:0] access;
+    bit [44:0] key;
+  } demand_request_t;
 
   // clocks and resets
   real period_ns = 1.25;
@@ -191,6 +207,21 @@ module stlb_tb;
   longint longest_wait = 0;
   longint latest_hit_accept [2] = '{0, 0};
   int latest_hit_tag [2] = '{0, 0};
+
+  // miss response bound
+  localparam int BOUND_BASE = 9;
+  localparam int BOUND_STEP = 7;
+  localparam int WALK_ANSWER_LEAD = 8;
+  answered_walk_t walk_answers [bit [44:0]][$];
+  demand_request_t demand_requests_by_key [bit [44:0]][$];
+  demand_request_t demand_requests_by_id [8][$];
+  longint miss_leave_cycles [2][$];
+  longint latest_inline_accept [2] = '{0, 0};
+  longint inline_accept_cycles [2][$];
+  longint inline_leave_cycles [2][$];
+  longint bound_worst [int];
+  int bound_count [int];
+  int bound_untimed = 0;
 
   // issue cycles of in-line answers, collected to time an APB write
   bit collect_issue = 0;
@@ -330,6 +361,7 @@ module stlb_tb;
     entry.traffic_miss = 0;
     entry.deadline = 0;
     entry.overdue = 0;
+    entry.flush_retry = flush_window;
     entry.retry_ok = flush_window || retry_pages.exists(walk_key(request.vpn, request.vmid));
 
     // A fifth lookup to a page can find four waiters on its entry, so RETRY is allowed.
@@ -404,6 +436,8 @@ module stlb_tb;
       fail($sformatf("response in cycle %0d after the handshake, expected cycle %0d: %s",
                      cycle - entry.accept_cycle, expect_latency[entry.id], where));
 
+    check_miss_bound(port, entry, response);
+
     result_by_id[entry.id] = response;
     result_cycle[entry.id] = cycle;
     if (cycle - entry.accept_cycle > longest_wait)
@@ -413,6 +447,180 @@ module stlb_tb;
     response_total++;
     tag_busy[port][response.tag] = 0;
     forget_pending(port, response.tag);
+  endfunction
+
+  // miss response bound
+
+  // Say whether the miss-queue entry behind a walk answer is known to have
+  // let its waiters go before this cycle. Its walk ID went to another page,
+  // or, with one walk per page, a later walk for the page overtook it or
+  // another entry walked the page after it. An entry walks again after a
+  // FAULT only with other access bits, so a later walk with the same ID and
+  // the faulted access bits, and no answer between, comes from a new entry.
+  function automatic bit entry_left(answered_walk_t answer, bit [44:0] key);
+    bit ok = answer.response.status == WALK_OK && answer.response.size != 2'd3;
+    bit answered_between;
+    if (!answer.request.prefetch)
+      foreach (demand_requests_by_id[answer.request.walk_id[2:0]][index])
+        if (demand_requests_by_id[answer.request.walk_id[2:0]][index].request_cycle > answer.answer_cycle &&
+            demand_requests_by_id[answer.request.walk_id[2:0]][index].key != key)
+          return 1;
+    if (!unique_context)
+      return 0;
+    if (answer.superseded)
+      return 1;
+    if (demand_requests_by_key.exists(key))
+      foreach (demand_requests_by_key[key][index])
+        if (demand_requests_by_key[key][index].request_cycle > answer.answer_cycle) begin
+          demand_request_t later = demand_requests_by_key[key][index];
+          if (ok || answer.request.prefetch || later.walk_id != answer.request.walk_id)
+            return 1;
+          if (later.access != answer.request.access)
+            continue;
+          answered_between = 0;
+          foreach (walk_answers[key][other])
+            if (walk_answers[key][other].answer_cycle > answer.answer_cycle &&
+                walk_answers[key][other].answer_cycle < later.request_cycle)
+              answered_between = 1;
+          if (!answered_between)
+            return 1;
+        end
+    return 0;
+  endfunction
+
+  // Pick the walk answer that a miss response can be waiting for, and say
+  // whether that answer makes the response certainly a miss response.
+  // The earliest fitting answer is taken, so the reference is never later than
+  // the true one. Answers up to WALK_ANSWER_LEAD cycles before the handshake
+  // are kept, because a result can still be held when the lookup joins, and
+  // any of them gives the S3 reference anyway.
+  function automatic bit find_walk_answer(pending_t entry, lookup_response_t response, output longint answer_cycle,
+                                          output bit certain);
+    bit [44:0] key = walk_key(entry.request.vpn, entry.request.vmid);
+    answer_cycle = 0;
+    certain = 0;
+    if (!walk_answers.exists(key))
+      return 0;
+    foreach (walk_answers[key][index]) begin
+      answered_walk_t answer = walk_answers[key][index];
+      bit ok = answer.response.status == WALK_OK && answer.response.size != 2'd3;
+      bit same_context = answer.response.vmid == entry.request.vmid &&
+                         (answer.response.global_page || answer.response.asid == entry.request.asid);
+      bit own_fault = !ok && !answer.request.prefetch && answer.request.access == entry.request.access;
+      bit fits = 0;
+      if (answer.answer_cycle < entry.accept_cycle - WALK_ANSWER_LEAD || answer.answer_cycle >= cycle)
+        continue;
+      if (entry_left(answer, key))
+        continue;
+
+      case (response.status)
+        STATUS_FILLED: fits = ok && same_context;
+        STATUS_FAULT: fits = own_fault || (ok && same_context && !permission_ok(entry.request.access,
+                                                                                 answer.response.perm));
+        STATUS_RETRY: fits = (ok && !same_context) ||
+                             (entry.flush_retry && (ok || own_fault));
+        default: fits = 0;
+      endcase
+      if (!fits)
+        continue;
+      answer_cycle = answer.answer_cycle;
+      certain = response.status != STATUS_FAULT || own_fault;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void note_inline(int port, pending_t entry);
+    latest_inline_accept[port] = entry.accept_cycle;
+    inline_accept_cycles[port].push_back(entry.accept_cycle);
+    inline_leave_cycles[port].push_back(cycle);
+    if (inline_accept_cycles[port].size() > 4096) begin
+      void'(inline_accept_cycles[port].pop_front());
+      void'(inline_leave_cycles[port].pop_front());
+    end
+  endfunction
+
+  function automatic void check_miss_bound(int port, pending_t entry, lookup_response_t response);
+    longint answer_cycle;
+    longint reference;
+    longint earliest_s3;
+    longint latency;
+    bit certain;
+    bit found;
+    int ahead = 0;
+    int bound;
+
+    // classify the answer
+    if (response.status == STATUS_HIT) begin
+      note_inline(port, entry);
+      return;
+    end
+    found = find_walk_answer(entry, response, answer_cycle, certain);
+    if (!found) begin
+      if (response.status == STATUS_FILLED) begin
+        fail($sformatf("port %0d tag %0d vpn %h FILLED in cycle %0d with no walk answer for its page to time it",
+                       port, response.tag, entry.request.vpn, cycle));
+      end else if (response.status == STATUS_RETRY && entry.flush_retry) begin
+        // A flush RETRY that leaves before its walk answers is inside the bound.
+        miss_leave_cycles[port].push_back(cycle);
+        bound_untimed++;
+      end else begin
+        note_inline(port, entry);
+      end
+      return;
+    end
+
+    // A permission FAULT after a walk may still have been answered in line.
+    // It counts in k for later responses only when a later lookup of the
+    // port had its in-line answer first, but it is always held to the bound.
+    if (!certain && latest_inline_accept[port] > entry.accept_cycle)
+      certain = 1;
+
+    // Take the S3 cycle at its earliest. It is at least three cycles after
+    // the handshake, and after the S3 cycle of every lookup of the port
+    // accepted before it, also across a hold and replay. An in-line answer
+    // leaves the cycle after its S3. A lookup that waited longer has a later
+    // S3, so the check can only be stricter than the bound.
+    earliest_s3 = entry.accept_cycle + 3;
+    for (int index = inline_accept_cycles[port].size() - 1; index >= 0; index--) begin
+      if (inline_accept_cycles[port][index] < entry.accept_cycle) begin
+        if (inline_leave_cycles[port][index] > earliest_s3)
+          earliest_s3 = inline_leave_cycles[port][index];
+        break;
+      end
+    end
+
+    // reference and k
+    reference = answer_cycle > earliest_s3 ? answer_cycle : earliest_s3;
+    for (int index = miss_leave_cycles[port].size() - 1; index >= 0; index--) begin
+      if (miss_leave_cycles[port][index] <= reference)
+        break;
+      ahead++;
+    end
+    latency = cycle - reference;
+    bound = BOUND_BASE + BOUND_STEP * ahead;
+    if (!bound_worst.exists(ahead) || latency > bound_worst[ahead])
+      bound_worst[ahead] = latency;
+    bound_count[ahead] = bound_count.exists(ahead) ? bound_count[ahead] + 1 : 1;
+    if (latency > bound)
+      fail($sformatf("port %0d tag %0d vpn %h %s left in cycle %0d, %0d cycles after cycle %0d (walk answer %0d, handshake %0d), above %0d for %0d miss responses ahead",
+                     port, response.tag, entry.request.vpn, status_name(response.status), cycle, latency,
+                     reference, answer_cycle, entry.accept_cycle, bound, ahead));
+    if (certain)
+      miss_leave_cycles[port].push_back(cycle);
+    if (miss_leave_cycles[port].size() > 4096)
+      void'(miss_leave_cycles[port].pop_front());
+  endfunction
+
+  function automatic void report_miss_bound();
+    string line = "";
+    foreach (bound_worst[ahead])
+      line = {line, $sformatf(", k %0d: %0d of %0d (%0d)", ahead, bound_worst[ahead], BOUND_BASE + BOUND_STEP * ahead,
+                              bound_count[ahead])};
+    if (line == "")
+      line = ", none timed";
+    $display("[%0t] miss response bound, longest of limit per k%s, %0d flush RETRYs before their walk", $realtime,
+             line, bound_untimed);
   endfunction
 
   function automatic bit walk_held(walk_t walk);
@@ -504,8 +712,31 @@ module stlb_tb;
           fail({"second walk for a page with one outstanding: ", where});
     end
 
+    // mark the walks that this one overtakes
+    if (unique_context && !request.prefetch) begin
+      if (walk_presenting && walk_key(walk_presented.request.vpn, walk_presented.request.vmid) == key)
+        walk_presented.superseded = 1;
+      foreach (walks[index])
+        if (walk_key(walks[index].request.vpn, walks[index].request.vmid) == key)
+          walks[index].superseded = 1;
+    end
+    if (!request.prefetch && request.walk_id < 8) begin
+      demand_request_t logged;
+      logged.request_cycle = cycle;
+      logged.walk_id = request.walk_id;
+      logged.access = request.access;
+      logged.key = key;
+      demand_requests_by_key[key].push_back(logged);
+      demand_requests_by_id[request.walk_id[2:0]].push_back(logged);
+      if (demand_requests_by_key[key].size() > 64)
+        void'(demand_requests_by_key[key].pop_front());
+      if (demand_requests_by_id[request.walk_id[2:0]].size() > 64)
+        void'(demand_requests_by_id[request.walk_id[2:0]].pop_front());
+    end
+
     // schedule the answer
     walk.request = request;
+    walk.superseded = 0;
     walk.response = build_walk_response(request, walker_asid[request.vmid]);
     walk.accept_cycle = cycle;
     walk.due = cycle + random.range(walk_latency_min, walk_latency_max);
@@ -525,6 +756,7 @@ module stlb_tb;
 
   function automatic void retire_walk();
     bit [44:0] key = walk_key(walk_presented.request.vpn, walk_presented.request.vmid);
+    answered_walk_t answer;
     if (trace)
       $display("[%0d] walk response id %0d vpn %h status %0d", cycle, walk_presented.request.walk_id,
                walk_presented.request.vpn, walk_presented.response.status);
@@ -534,6 +766,13 @@ module stlb_tb;
       demand_outstanding--;
     walk_presenting = 0;
     retired_at[key] = cycle;
+    answer.request = walk_presented.request;
+    answer.response = walk_presented.response;
+    answer.answer_cycle = cycle;
+    answer.superseded = walk_presented.superseded;
+    walk_answers[key].push_back(answer);
+    if (walk_answers[key].size() > 64)
+      void'(walk_answers[key].pop_front());
 
     // set miss response deadlines
     if (deadline_check)
@@ -575,6 +814,17 @@ module stlb_tb;
     end
     walks.delete();
     walk_presenting = 0;
+    walk_answers.delete();
+    demand_requests_by_key.delete();
+    for (int index = 0; index < 8; index++)
+      demand_requests_by_id[index].delete();
+    miss_leave_cycles[0].delete();
+    miss_leave_cycles[1].delete();
+    latest_inline_accept = '{0, 0};
+    for (int port = 0; port < 2; port++) begin
+      inline_accept_cycles[port].delete();
+      inline_leave_cycles[port].delete();
+    end
     demand_outstanding = 0;
     prefetch_outstanding = 0;
     walk_request_waiting = 0;
@@ -1128,8 +1378,10 @@ module stlb_tb;
     flush_window = 1;
     for (int port = 0; port < 2; port++)
       for (int tag = 0; tag < 128; tag++)
-        if (pending[port][tag].valid)
+        if (pending[port][tag].valid) begin
           pending[port][tag].retry_ok = 1;
+          pending[port][tag].flush_retry = 1;
+        end
     foreach (walks[index])
       walks[index].stale_ok = 1;
     if (walk_presenting)
@@ -3752,6 +4004,7 @@ module stlb_tb;
     if (pending_total != 0)
       fail("lookups left unanswered");
     $display("[%0t] %0d lookups answered, %0d cycles", $realtime, response_total, cycle);
+    report_miss_bound();
     if (error_count != 0) begin
       $display("BENCH FAIL %0d failures", error_count);
       $error("%0d failures", error_count);
