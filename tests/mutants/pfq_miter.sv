@@ -3,7 +3,9 @@
 module pfq_miter
   import stlb_pkg::*;
 #(
-  parameter int PF_QUEUE_DEPTH = 18
+  parameter int PF_QUEUE_DEPTH  = 18,
+  parameter bit WALKER_CONTRACT = 1'b0,
+  parameter int FREE_KEY_ENTRY  = 0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -29,6 +31,7 @@ module pfq_miter
   // Proof conditions
   output logic         reset_held,
   output logic         power_up_alike,
+  output logic         contract_held,
   output logic         stale_sent_ok,
   output logic         registers_ok,
   output logic         outputs_ok
@@ -111,6 +114,32 @@ module pfq_miter
     .busy                (mutant.busy)
   );
 
+  // Compare the outputs where they are read
+  logic outputs_equal;
+
+  always_comb begin
+    outputs_t original_read;
+    outputs_t mutant_read;
+
+    original_read = original;
+    mutant_read   = mutant;
+    if (WALKER_CONTRACT && !original.fill_busy) begin
+      original_read.fill_vpn  = '0;
+      original_read.fill_word = '0;
+      mutant_read.fill_vpn    = '0;
+      mutant_read.fill_word   = '0;
+    end
+    if (WALKER_CONTRACT && !original.send_valid) begin
+      original_read.send_key = '0;
+      mutant_read.send_key   = '0;
+    end
+    if (WALKER_CONTRACT && !original.s3_fill_match) begin
+      original_read.s3_fill_translation = '0;
+      mutant_read.s3_fill_translation   = '0;
+    end
+    outputs_equal = original_read == mutant_read;
+  end
+
   // Count the reset ticks
   logic       power_up = 1'b1;
   logic [1:0] reset_ticks = '0;
@@ -124,34 +153,71 @@ module pfq_miter
 
   assign reset_held = reset_ticks == 2'd2 || !rst_n;
 
-  // Compare the registers of both copies
-  // Registers without a reset power up alike in both copies, as the equivalence checker assumes.
-  logic state_equal;
+  // Hold the walker to its contract
+  // Under the contract the block runs in functional mode, and the walker answers only walks that are out, so a
+  // consumed result names a valid entry that has sent its walk. The fill register, the S3 fill translation, the
+  // walk key and the key of entry FREE_KEY_ENTRY are then compared only where a reader can see them.
+  logic             fill_empty;
+  logic             s3_fill_idle;
+  logic             result_out;
+  logic [DEPTH-1:0] key_free;
 
   always_comb begin
-    state_equal = u_original.s2_compare_q == u_mutant.s2_compare_q
-               && u_original.s2_key_q == u_mutant.s2_key_q
-               && u_original.s3_match_q == u_mutant.s3_match_q
-               && u_original.s3_bypass_q == u_mutant.s3_bypass_q
-               && u_original.previous_enqueue_q == u_mutant.previous_enqueue_q
-               && u_original.previous_index_q == u_mutant.previous_index_q
-               && u_original.send_pointer_q == u_mutant.send_pointer_q
-               && u_original.fill_state_q == u_mutant.fill_state_q
-               && u_original.fill_age_q == u_mutant.fill_age_q
-               && u_original.fill_vpn_q == u_mutant.fill_vpn_q
-               && u_original.fill_translation_q == u_mutant.fill_translation_q
-               && u_original.fill_word_q == u_mutant.fill_word_q
-               && u_original.s3_fill_match_q == u_mutant.s3_fill_match_q
-               && u_original.s3_fill_translation_q == u_mutant.s3_fill_translation_q;
+    result_out = 1'b0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      state_equal = state_equal
-                 && u_original.valid_q[entry] == u_mutant.valid_q[entry]
-                 && u_original.stale_q[entry] == u_mutant.stale_q[entry]
-                 && u_original.sent_q[entry] == u_mutant.sent_q[entry]
-                 && u_original.joined_q[entry] == u_mutant.joined_q[entry]
-                 && u_original.join_index_q[entry] == u_mutant.join_index_q[entry]
-                 && u_original.entry_key[entry] == u_mutant.entry_key[entry];
+      result_out = result_out || (result_index == 6'(entry) && u_original.valid_q[entry] && u_original.sent_q[entry]);
     end
+  end
+
+  assign contract_held = !WALKER_CONTRACT || (!scan_en && (!result_consume || result_out));
+  assign fill_empty    = WALKER_CONTRACT && !original.fill_busy;
+  assign s3_fill_idle  = WALKER_CONTRACT && !u_original.s3_fill_match_q;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : key_compare
+    assign key_free[entry] = WALKER_CONTRACT && entry == FREE_KEY_ENTRY && !u_original.valid_q[entry];
+  end
+
+  // Compare the registers of both copies
+  // Registers without a reset power up alike in both copies, as the equivalence checker assumes. Under the
+  // contract the induction holds them equal only where a reader can see them.
+  logic state_equal;
+  logic state_read_equal;
+
+  always_comb begin
+    logic common;
+    logic fill_same;
+    logic s3_fill_same;
+    logic keys_same;
+    logic keys_read_same;
+
+    common = u_original.s2_compare_q == u_mutant.s2_compare_q
+          && u_original.s2_key_q == u_mutant.s2_key_q
+          && u_original.s3_match_q == u_mutant.s3_match_q
+          && u_original.s3_bypass_q == u_mutant.s3_bypass_q
+          && u_original.previous_enqueue_q == u_mutant.previous_enqueue_q
+          && u_original.previous_index_q == u_mutant.previous_index_q
+          && u_original.send_pointer_q == u_mutant.send_pointer_q
+          && u_original.fill_state_q == u_mutant.fill_state_q
+          && u_original.fill_age_q == u_mutant.fill_age_q
+          && u_original.s3_fill_match_q == u_mutant.s3_fill_match_q;
+    fill_same = u_original.fill_vpn_q == u_mutant.fill_vpn_q
+             && u_original.fill_translation_q == u_mutant.fill_translation_q
+             && u_original.fill_word_q == u_mutant.fill_word_q;
+    s3_fill_same   = u_original.s3_fill_translation_q == u_mutant.s3_fill_translation_q;
+    keys_same      = 1'b1;
+    keys_read_same = 1'b1;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      common = common
+            && u_original.valid_q[entry] == u_mutant.valid_q[entry]
+            && u_original.stale_q[entry] == u_mutant.stale_q[entry]
+            && u_original.sent_q[entry] == u_mutant.sent_q[entry]
+            && u_original.joined_q[entry] == u_mutant.joined_q[entry]
+            && u_original.join_index_q[entry] == u_mutant.join_index_q[entry];
+      keys_same      = keys_same && u_original.entry_key[entry] == u_mutant.entry_key[entry];
+      keys_read_same = keys_read_same && (key_free[entry] || u_original.entry_key[entry] == u_mutant.entry_key[entry]);
+    end
+    state_equal      = common && fill_same && s3_fill_same && keys_same;
+    state_read_equal = common && (fill_empty || fill_same) && (s3_fill_idle || s3_fill_same) && keys_read_same;
   end
 
   logic [DEPTH-1:0] gate_equal;
@@ -176,7 +242,7 @@ module pfq_miter
   end
 
   assign stale_sent_ok = reset_ticks == 2'd0 || stale_sent;
-  assign registers_ok  = state_equal && &gate_equal;
-  assign outputs_ok    = reset_ticks != 2'd2 || original == mutant;
+  assign registers_ok  = state_read_equal && &gate_equal;
+  assign outputs_ok    = reset_ticks != 2'd2 || outputs_equal;
 
 endmodule

@@ -7,6 +7,7 @@ set -euo pipefail
 # that SymbiYosys proves by induction or breaks with a trace from reset.
 trap 'echo "prove_open: a step failed near line $LINENO: FAIL"' ERR
 cases=${MUTANT_CASES:-tests/mutants/cases.txt}
+contract_cases=${MUTANT_CONTRACT_CASES:-tests/mutants/contract_cases.txt}
 case_dir=$(dirname "$cases")
 work=$(realpath -m "${MUTANT_PROOF_DIR:-build/mutant_proof}")
 depth=${PF_QUEUE_DEPTH:-18}
@@ -18,7 +19,7 @@ for tool in sby yosys yices-smt2; do
     exit 1
   fi
 done
-for file in "$cases" "$case_dir/pfq_miter.sv" "$case_dir/icg_model.sv"; do
+for file in "$cases" "$contract_cases" "$case_dir/pfq_miter.sv" "$case_dir/icg_model.sv"; do
   if [[ ! -f "$file" ]]; then
     echo "prove_open: missing $file: FAIL"
     exit 1
@@ -29,9 +30,17 @@ done
 # The prove task also asserts that the registers of both copies stay equal and that
 # a valid stale entry of the original has sent its walk, which makes the claim
 # inductive. The differ task asserts the outputs alone, so that its trace is a
-# difference at the ports.
+# difference at the ports. A case of the contract list holds the walker to its
+# contract in both tasks, and lets the key of the entry that it names differ
+# while the entry is free.
 write_job() {
   local folder=$1
+  local entry=$2
+  local contract=1
+  if [[ -z "$entry" ]]; then
+    contract=0
+    entry=0
+  fi
   cat > "$folder/miter.sby" <<EOF
 [tasks]
 prove
@@ -49,11 +58,12 @@ timeout $budget
 smtbmc yices
 
 [script]
-read_slang --ignore-assertions -G PF_QUEUE_DEPTH=$depth stlb_pkg.sv stlb_cg.sv icg_model.sv original.sv mutant.sv pfq_miter.sv --top pfq_miter
+read_slang --ignore-assertions -G PF_QUEUE_DEPTH=$depth -G WALKER_CONTRACT=$contract -G FREE_KEY_ENTRY=$entry stlb_pkg.sv stlb_cg.sv icg_model.sv original.sv mutant.sv pfq_miter.sv --top pfq_miter
 hierarchy -top pfq_miter
 cd pfq_miter
 add -assume reset_held
 add -assume power_up_alike
+add -assume contract_held
 prove: add -assert stale_sent_ok
 prove: add -assert registers_ok
 add -assert outputs_ok
@@ -89,11 +99,11 @@ run_task() {
 
 passed=0
 failed=0
-while read -r name module patch_file verdict <&3; do
+while read -r name module patch_file verdict free_key <&3; do
   if [[ -z "$name" || "$name" == \#* ]]; then
     continue
   fi
-  echo "prove_open: $name: $module, $patch_file, expected $verdict"
+  echo "prove_open: $name: $module, $patch_file, expected $verdict${free_key:+, walker contract, key $free_key free}"
   if [[ "$module" != stlb_pfq ]]; then
     echo "prove_open: $name: no miter for $module: FAIL"
     failed=$((failed + 1))
@@ -116,7 +126,7 @@ while read -r name module patch_file verdict <&3; do
   fi
 
   # Prove the miter, and look for a difference where the proof fails
-  write_job "$folder"
+  write_job "$folder" "$free_key"
   found=undecided
   if [[ $(run_task "$folder" prove) == PASS ]]; then
     found=equivalent
@@ -132,7 +142,7 @@ while read -r name module patch_file verdict <&3; do
     echo "prove_open: $name: $found, expected $verdict: FAIL"
     failed=$((failed + 1))
   fi
-done 3< "$cases"
+done 3< <(cat "$cases" "$contract_cases")
 
 echo "prove_open: $passed passed, $failed failed"
 if (( failed > 0 || passed == 0 )); then
