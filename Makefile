@@ -258,16 +258,17 @@ mutant-proof:
 	bash tests/mutants/prove_open.sh
 
 # Proofs of the changed modules against release 1.0
-# Each bad case narrows one clock-gate enable, which the checker must find.
+# The bad case narrows one clock-gate enable of the array, which the checker must find. The
+# queues and the registers changed their function in releases 1.2 and 1.6, so
+# only the array, its gates and the prefetch buffer are compared.
+RELEASE_EQUIV_UNITS := stlb_array_gates stlb_array stlb_pfbuf
 .PHONY: release-equiv release-equiv-bad
 release-equiv: $(SETUP)
-	SETUP_DIR=$(SETUP_DIR) $(RELEASE_EQUIV)
+	SETUP_DIR=$(SETUP_DIR) $(RELEASE_EQUIV) $(RELEASE_EQUIV_UNITS)
 
 release-equiv-bad: $(SETUP)
 	SETUP_DIR=$(SETUP_DIR) RELEASE_EQUIV_DIR=build/release_equiv_bad/array RELEASE_EQUIV_EXPECT=different \
 	  RELEASE_EQUIV_PATCH=tests/equiv/array_group_no_s2.patch $(RELEASE_EQUIV) stlb_array_gates
-	SETUP_DIR=$(SETUP_DIR) RELEASE_EQUIV_DIR=build/release_equiv_bad/regs RELEASE_EQUIV_EXPECT=different \
-	  RELEASE_EQUIV_PATCH=tests/equiv/regs_high_gate_no_write.patch $(RELEASE_EQUIV) stlb_regs
 
 # Open proof of the prefetch buffer against release 1.0
 # The equivalence checker ends without an answer there, so a miter proof with
