@@ -317,8 +317,9 @@ answers of its own entry.
 
 A miss response leaves within 9 + 7k cycles of the walker response that it waits for, or of its lookup's S3 cycle
 where that is later, where k is the number of miss responses that leave ahead of it on its port. This holds also while
-the port is saturated with hits. The testbench's ``starve`` run checks a limit of 16 cycles on a port saturated with
-hits, with at most two miss responses queued, which are the FILLED answers of one walk.
+the port is saturated with hits. The testbench checks this bound in every run for each miss response but the RETRY
+answers of a flush that leave before the stale walk is answered, whose flush cycle the ports do not show. Its
+``starve`` run reaches the bound at k = 0 (9 cycles).
 
 Throughput
 ----------
