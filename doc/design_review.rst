@@ -176,7 +176,9 @@ depths 16, 18 and 40, no mismatch), mutants of each new enable, and timing of th
      - Pass for the bench, which catches the seven mutants of the review. The proofs hold for the prefetch queue,
        the miss queue, the counters and the array's gates with its macros as boxes. The array with its macros and
        the prefetch buffer end without an answer, and ``make release-equiv`` fails on them. Both are proved by the
-       open miters of ``make release-proof`` instead.
+       open miters of ``make release-proof`` instead. The queues and the counters changed function in releases 1.2
+       and 1.6, so the target now compares the array, its gates and the prefetch buffer alone, with the same results
+       on the release 1.6 RTL (r62).
    * - P2
      - The way read enables now carry the valid bits of the lookup's set, a 256-to-1 choice by the S1 index, into the
        enable pins of all four way macros. Before layout that path had 44.7 ps at SS, and the estimate after routing

@@ -643,6 +643,14 @@ catches each of them. The fourth changes nothing at the ports, which the equival
        that the synchronizer adds, lands at each of 12 cycles after the walk answer of a fill into the full set 0. Five
        fills afterwards must replace the first.
 
+On the release 1.6 RTL the sign-off's draw catches 30 of 30 mutants over all modules and 19 of 20 in control logic.
+It proves two of the others equal itself and sets two aside by its rules. Mutant 111 survives. It holds the load
+condition of prefetch-queue key 16 at 1 (the load at ``rtl/stlb_pfq.sv`` line 250), so the key loads every
+prediction while its clock gate is open. That gate opens only while entry 16 is the first free entry, and every
+reader of a key is qualified by the entry's valid bit, so the extra loads land in a free entry that nothing reads.
+The ``context`` run fills all 18 entries and passes on the mutant, and no test at the ports can fail on it. A miter
+proof stands in, under the walker's contract given below.
+
 Mutant 91 needs entry 7 in use at a flush, which happens only with all eight entries in use. Mutant 99 needs a reset
 that lasts one cycle, which the reset synchronizer never gives in functional use, so the check runs in scan mode. A
 lookup that waits for a held walk keeps the root clock gate open during the pulse, because in scan mode a reset of
@@ -653,7 +661,8 @@ the prefetch-queue keys behind their own clock gates, the checker finds no relat
 without an answer for mutant 19, so that case fails and CI no longer runs the proofs. Reading the clock gates as
 enables (``clock_gates: as_enables``, a key that leaves the gating unchecked) did not change that, and neither did
 pairing the registers by name, because the reference names its register cells by number. The script is therefore
-unchanged. The other case still proves the changed copy different.
+unchanged. The other case still proves the changed copy different. On the release 1.6 RTL both cases end the same way
+(run r62).
 
 For each case in ``tests/mutants/cases.txt`` the script copies the module and its package twice, applies the mutant's
 patch to one copy, synthesizes the mutant, proves the mutant's netlist equal to the mutant's RTL, and then compares
@@ -674,8 +683,16 @@ has sent its walk, which makes the claim inductive, and k-induction of depth 3 p
 the last assertion the induction fails from a state in which entry 17 is valid and stale but unsent, which no run from
 reset reaches. A case that the prove task leaves open goes to a bounded search of 12 half cycles that asserts the
 outputs alone, and ``resend`` must end there with a trace from reset, so the script is seen to fail on a real change.
-The RTL's own assertions are not read into the miter. You run it with ``make mutant-proof``, which took 7 minutes
-while a sign-off run shared the machine, and CI does not run it.
+The RTL's own assertions are not read into the miter.
+
+The cases of ``tests/mutants/contract_cases.txt`` hold only inside the block, so their miter is held to the walker's
+contract. ``scan_en`` is low, and a result is consumed only for a valid entry whose walk is out. Both copies still
+power up alike. The induction lets the key of the entry that the case names differ while that entry is free, and it
+compares the fill register only while it holds a result, the S3 fill translation only with its match flag and the walk
+key only with ``send_valid``, because no reader looks at them otherwise. Mutant 111 (case ``key16``) is proved equal
+this way by k-induction of depth 3. The case ``key2_open`` also holds key 2's clock gate open, so that the entry loads
+predictions while it is in use, and the bounded search must find it different under the same contract. You run every
+case with ``make mutant-proof``, and CI does not run it.
 
 Floorplan
 =========
@@ -1427,7 +1444,10 @@ Plan of the grade
   800 MHz tile, and ``doc/outline.rst`` is true of both grades. The netlist for 1.0 ns has 7,041 um\ :sup:`2` of cells
   after scan, about 2% more than the 800 MHz netlist, so the grade starts at 53.4% on that core instead of 52%. The
   grade's settings give 53.4% as its starting utilization, from which the floorplan's outline check and the plan
-  check judge it.
+  check judge it. Synthesized for 1.25 ns without the full adder, which the grade leaves out for its timing views,
+  the netlist still starts at 53.15%, so the adder is worth 0.8 points. High synthesis effort, a longer synthesis
+  period and the 800 MHz netlist did not bring it within one point of 52% at the grade's margin (run r61), so the
+  item stays open in ``signoff/pending``.
 - Pipeline. No stage is rebalanced, so the grade's RTL is the release 1.2 RTL as it stands. No register moves, the
   grade has no ``[[retimed]]`` entry, and its netlist is proved equal to that RTL as for the 800 MHz grade.
 - Threshold voltage and sizing. Synthesis and repair may use every flavour, as at 800 MHz. The SLVT share of the cells
