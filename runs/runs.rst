@@ -156,6 +156,12 @@ CI    5212815 CI, clean    n/a          n/a       n/a      n/a       n/a   n/a  
               clone
 CI    8d45e2d CI, clean    n/a          n/a       n/a      n/a       n/a   n/a        passed in 458 s
               clone
+r61   caf1788 placement,   +22.8 ps     0         -35.2 ps n/a       n/a   7,582      not taken, 45 ps
+              1 GHz on                                                                below the grade's
+              800 MHz                                                                 own netlist
+              netlist
+r62   f89f097 release,     +177.0 ps    0         +20.8 ps 0         0     8,040      SIGNOFF PASS,
+              three tiles                                                             all three tiles
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
@@ -215,5 +221,7 @@ time was recorded for release 1.4.
 Release 1.6 runs have the record ``r60-release-1-6.rst``. r60 lays every tile out from the mended RTL, draws seeds 2
 to 4 of the 800 MHz and compact flows for their stage margins in three and two attempts, and signs off the default
 draw of each tile with ``--record`` (pictures ``r60-800mhz.png``, ``r60-1ghz.png`` and ``r60-compact.png``). The
-first 800 MHz row is the layout before the flow changes of r60. No release run from a clean checkout was made for
-release 1.6.
+first 800 MHz row is the layout before the flow changes of r60. r61 (``r61-grade-utilization.rst``) tries three
+ways to a smaller 1 GHz netlist, and its row is the placed 800 MHz netlist under the grade's clock, before the tree
+and hold repair. r62 (``r62-release.rst``) is the release run of all three tiles from a clean checkout, whose columns
+give the compact tile, with the proofs outside CI on the release 1.6 RTL.
