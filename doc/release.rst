@@ -34,9 +34,20 @@ What changed
      - ``flow/load.tcl``, r60
    * - The metal ECO stage and its checks leave the build and CI, and run at commit ``fdf8ec0``
      - ``doc/metal_eco.rst``
+   * - The scoreboard checks the miss-response bound of 9 + 7k cycles in every run
+     - ``doc/interface.rst`` (*Timing*), r62
+   * - A miter proof under the walker's contract shows mutant 111 equal to the RTL, and the mutant proof cases follow
+       the round-robin walk pick
+     - ``doc/plan.rst`` (*Mutants*), r62
+   * - The comparison with release 1.0 covers the array, its clock gates and the prefetch buffer, whose function is
+       that of release 1.0
+     - ``Makefile``, r62
+   * - The documents bound the APB error at the end of a core reset by two ``pclk`` cycles
+     - ``doc/interface.rst`` (*APB access during a reset*)
 
 Each tile was laid out from the release 1.6 RTL and signed off with ``--record`` in run r60, and every own check
-passed on it.
+passed on it. The release run from a clean checkout (r62, ``make signoff SIGNOFF_ARGS=--release``) rebuilt every DEF
+of r60 and passed on all three tiles with the release bars.
 
 ==========  ============================  ==========  =========  ====================
 Tile        Sign-off (r60)                Setup, SS   Hold, FF   Standard-cell power
@@ -49,13 +60,18 @@ Compact     SIGNOFF PASS, 30 checks       +177.0 ps   +20.8 ps   7.383 mW
 What was not run, and open items
 --------------------------------
 
-- No release run from a clean checkout was made, so ``make signoff SIGNOFF_ARGS=--release`` has not been run on
-  release 1.6. CI passed on a clean clone of ``8d45e2d`` in 458 s.
-- The 1 GHz grade starts at 53.4% utilization on the 800 MHz outline, which its locked area limit fixes, where the
-  plan asks for 52% within one point. The release 1.2 netlist was already at the floorplan's 1% bound for that
-  outline.
-- The metal ECO stage, its spare choice and the proofs outside CI were not run on the release 1.6 RTL or layouts.
-  Two of the mutant proof cases patch the prefetch queue's old walk pick and no longer apply.
+- The 1 GHz grade starts at 53.36% utilization on the 800 MHz outline, which its locked area limit fixes, where the
+  specification asks for 52% within one point. High synthesis effort, synthesis periods up to 1.1 ns and the
+  800 MHz netlist were tried (r61), and none served. The item stands in ``signoff/pending``.
+- The metal ECO stage, its spare choice and the DRC windows were not run on the release 1.6 layouts.
+- Mutant 111 survives the testbench on every tile. It is proved equal only under the walker's contract, with
+  ``scan_en`` low.
+- The equivalence checker ends without an answer on mutant 19, the main array and the prefetch buffer, as on release
+  1.1, so ``make mutant-equiv`` and ``make release-equiv`` fail and the miter proofs stand in.
+- The miss-response bound is not timed for the RETRY answers of a flush that leave before their stale walk is
+  answered, because the ports do not show the flush cycle. The ``flush`` run has 36 of them at 1.25 ns. An in-line
+  RETRY of a fifth waiter during a flush counts as a miss response, which loosens later limits by 7 cycles, and the
+  ``context`` run picks the walk of a response by its ID alone.
 - The testbench's 600-cycle bound leaves 19% above the 505 cycles measured at ``WALK_SLOTS`` 1, and its windows
   use one traffic shape. The in-line order check of every run covers HIT answers, because FAULT and RETRY answers
   cannot be told apart at the ports from the miss responses of the same status.
