@@ -461,7 +461,7 @@ module stlb_tb;
     bit ok = answer.response.status == WALK_OK && answer.response.size != 2'd3;
     bit answered_between;
     if (!answer.request.prefetch)
-      foreach (demand_requests_by_id[answer.request.walk_id[2:0]][index])
+      for (int index = 0; index < demand_requests_by_id[answer.request.walk_id[2:0]].size(); index++)
         if (demand_requests_by_id[answer.request.walk_id[2:0]][index].request_cycle > answer.answer_cycle &&
             demand_requests_by_id[answer.request.walk_id[2:0]][index].key != key)
           return 1;
@@ -470,7 +470,7 @@ module stlb_tb;
     if (answer.superseded)
       return 1;
     if (demand_requests_by_key.exists(key))
-      foreach (demand_requests_by_key[key][index])
+      for (int index = 0; index < demand_requests_by_key[key].size(); index++)
         if (demand_requests_by_key[key][index].request_cycle > answer.answer_cycle) begin
           demand_request_t later = demand_requests_by_key[key][index];
           if (ok || answer.request.prefetch || later.walk_id != answer.request.walk_id)
@@ -478,7 +478,7 @@ module stlb_tb;
           if (later.access != answer.request.access)
             continue;
           answered_between = 0;
-          foreach (walk_answers[key][other])
+          for (int other = 0; other < walk_answers[key].size(); other++)
             if (walk_answers[key][other].answer_cycle > answer.answer_cycle &&
                 walk_answers[key][other].answer_cycle < later.request_cycle)
               answered_between = 1;
@@ -501,7 +501,7 @@ module stlb_tb;
     certain = 0;
     if (!walk_answers.exists(key))
       return 0;
-    foreach (walk_answers[key][index]) begin
+    for (int index = 0; index < walk_answers[key].size(); index++) begin
       answered_walk_t answer = walk_answers[key][index];
       bit ok = answer.response.status == WALK_OK && answer.response.size != 2'd3;
       bit same_context = answer.response.vmid == entry.request.vmid &&
