@@ -162,6 +162,10 @@ r61   caf1788 placement,   +22.8 ps     0         -35.2 ps n/a       n/a   7,582
               netlist
 r62   f89f097 release,     +177.0 ps    0         +20.8 ps 0         0     8,040      SIGNOFF PASS,
               three tiles                                                             all three tiles
+CI    ce64141 CI, clean    n/a          n/a       n/a      n/a       n/a   n/a        failed in 293 s,
+              clone                                                                   hand mutants
+CI    a6b478b CI, clean    n/a          n/a       n/a      n/a       n/a   n/a        passed in 600 s
+              clone
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
@@ -224,4 +228,5 @@ draw of each tile with ``--record`` (pictures ``r60-800mhz.png``, ``r60-1ghz.png
 first 800 MHz row is the layout before the flow changes of r60. r61 (``r61-grade-utilization.rst``) tries three
 ways to a smaller 1 GHz netlist, and its row is the placed 800 MHz netlist under the grade's clock, before the tree
 and hold repair. r62 (``r62-release.rst``) is the release run of all three tiles from a clean checkout, whose columns
-give the compact tile, with the proofs outside CI on the release 1.6 RTL.
+give the compact tile, with the proofs outside CI on the release 1.6 RTL. The CI run on ``ce64141`` failed because
+the simulator warned after the bench's last line in the hand-mutant check, and ``a6b478b`` mends that.
