@@ -63,7 +63,9 @@ What was not run, and open items
 - The 1 GHz grade starts at 53.36% utilization on the 800 MHz outline, which its locked area limit fixes, where the
   specification asks for 52% within one point. High synthesis effort, synthesis periods up to 1.1 ns and the
   800 MHz netlist were tried (r61), and none served. The item stands in ``signoff/pending``.
-- The metal ECO stage, its spare choice and the DRC windows were not run on the release 1.6 layouts.
+- The metal ECO stage and its spare choice were not run on the release 1.6 layouts. Further DRC draws (r63) checked
+  194 of 294 windows of the 800 MHz tile, 176 of 294 of the 1 GHz grade and 165 of 260 of the compact tile, with no
+  violation, so no die is covered in full.
 - Mutant 111 survives the testbench on every tile. It is proved equal only under the walker's contract, with
   ``scan_en`` low.
 - The equivalence checker ends without an answer on mutant 19, the main array and the prefetch buffer, as on release

@@ -166,6 +166,9 @@ CI    ce64141 CI, clean    n/a          n/a       n/a      n/a       n/a   n/a  
               clone                                                                   hand mutants
 CI    a6b478b CI, clean    n/a          n/a       n/a      n/a       n/a   n/a        passed in 600 s
               clone
+r63   7232786 DRC, 24      n/a          n/a       n/a      n/a       0     n/a        194, 176 and 165
+              draws, three                                                            windows checked
+              tiles
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
@@ -229,4 +232,6 @@ first 800 MHz row is the layout before the flow changes of r60. r61 (``r61-grade
 ways to a smaller 1 GHz netlist, and its row is the placed 800 MHz netlist under the grade's clock, before the tree
 and hold repair. r62 (``r62-release.rst``) is the release run of all three tiles from a clean checkout, whose columns
 give the compact tile, with the proofs outside CI on the release 1.6 RTL. The CI run on ``ce64141`` failed because
-the simulator warned after the bench's last line in the hand-mutant check, and ``a6b478b`` mends that.
+the simulator warned after the bench's last line in the hand-mutant check, and ``a6b478b`` mends that. r63
+(``r63-drc-windows.rst``) draws the sign-off DRC of the three release 1.6 layouts with further seeds, and its DRC
+column counts violations of judged rules.
