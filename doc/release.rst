@@ -47,7 +47,7 @@ What changed
 
 Each tile was laid out from the release 1.6 RTL and signed off with ``--record`` in run r60, and every own check
 passed on it. The release run from a clean checkout (r62, ``make signoff SIGNOFF_ARGS=--release``) rebuilt every DEF
-of r60 and passed on all three tiles with the release bars. CI passed on a clean clone of ``a6b478b`` in 600 s.
+of r60 and passed on all three tiles with the release bars. CI passed on clean clones of ``a6b478b`` in 600 s and of ``ca83241`` in 464 s.
 
 ==========  ============================  ==========  =========  ====================
 Tile        Sign-off (r60)                Setup, SS   Hold, FF   Standard-cell power

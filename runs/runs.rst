@@ -169,6 +169,8 @@ CI    a6b478b CI, clean    n/a          n/a       n/a      n/a       n/a   n/a  
 r63   7232786 DRC, 24      n/a          n/a       n/a      n/a       0     n/a        194, 176 and 165
               draws, three                                                            windows checked
               tiles
+CI    ca83241 CI, clean    n/a          n/a       n/a      n/a       n/a   n/a        passed in 464 s
+              clone
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
