@@ -285,7 +285,8 @@ A walk result is then handled as follows.
 * OK with another context. The translation is installed under its own context first, and each waiter is then answered
   RETRY.
 * FAULT or a reserved size on a demand walk. Waiters whose access bits equal the walk's are answered FAULT. If others
-  remain, the entry walks again with the access bits of the first remaining waiter in slot order.
+  remain, the entry walks again with the access bits of the first remaining waiter in slot order, once those FAULT
+  answers have left.
 * FAULT or a reserved size on a prefetch walk that a demand joined. The entry then sends a demand walk with its
   miss-queue ID.
 
@@ -317,9 +318,15 @@ answers of its own entry.
 
 A miss response leaves within 9 + 7k cycles of the walker response that it waits for, or of its lookup's S3 cycle
 where that is later, where k is the number of miss responses that leave ahead of it on its port. This holds also while
-the port is saturated with hits. The testbench checks this bound in every run for each miss response but the RETRY
-answers of a flush that leave before the stale walk is answered, whose flush cycle the ports do not show. Its
-``starve`` run reaches the bound at k = 0 (9 cycles).
+the port is saturated with hits. The testbench checks this bound in every run. The ports do not show a lookup's S3
+cycle, so the testbench takes it at its earliest: three cycles after the handshake, and after the in-line answer of
+the port's lookup accepted before it. A response over the bound from there fails the run if it is also over the bound
+from the latest S3 cycle that the ports allow, two cycles before the answer of a lookup of the port accepted after it.
+The testbench leaves untimed the RETRY answers of a flush that leave before the stale walk is answered, whose flush
+cycle the ports do not show, and a permission FAULT over the bound that may be the in-line answer of a lookup issued
+after its walk answer. Each run prints, per k, the longest time of the responses within the bound from the earliest
+S3 cycle, and how many responses each of the other cases took. The ``starve`` run reaches the bound at k = 0
+(9 cycles).
 
 Throughput
 ----------

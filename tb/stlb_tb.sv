@@ -67,11 +67,13 @@ module stlb_tb;
   } answered_walk_t;
 
   typedef struct {
-    longint request_cycle;
-    logic [5:0] walk_id;
-    logic [3:0] access;
-    bit [44:0] key;
-  } demand_request_t;
+    int tag;
+    logic [36:0] vpn;
+    string status;
+    longint accept_cycle;
+    longint leave_cycle;
+    longint answer_cycle;
+  } over_bound_t;
 
   // clocks and resets
   real period_ns = 1.25;
@@ -213,8 +215,8 @@ module stlb_tb;
   localparam int BOUND_STEP = 7;
   localparam int WALK_ANSWER_LEAD = 8;
   answered_walk_t walk_answers [bit [44:0]][$];
-  demand_request_t demand_requests_by_key [bit [44:0]][$];
-  demand_request_t demand_requests_by_id [8][$];
+  longint demand_requests_by_key [bit [44:0]][$];
+  longint demand_requests_by_id [8][$];
   longint miss_leave_cycles [2][$];
   longint latest_inline_accept [2] = '{0, 0};
   longint inline_accept_cycles [2][$];
@@ -222,6 +224,11 @@ module stlb_tb;
   longint bound_worst [int];
   int bound_count [int];
   int bound_untimed = 0;
+  over_bound_t over_bound [2][$];
+  longint response_accept_cycles [2][$];
+  longint response_leave_cycles [2][$];
+  int bound_undecided = 0;
+  int bound_maybe_inline = 0;
 
   // issue cycles of in-line answers, collected to time an APB write
   bit collect_issue = 0;
@@ -452,18 +459,16 @@ module stlb_tb;
   // miss response bound
 
   // Say whether the miss-queue entry behind a walk answer is known to have
-  // let its waiters go before this cycle. Its walk ID went to another page,
-  // or, with one walk per page, a later walk for the page overtook it or
-  // another entry walked the page after it. An entry walks again after a
-  // FAULT only with other access bits, so a later walk with the same ID and
-  // the faulted access bits, and no answer between, comes from a new entry.
+  // answered every waiter that the answer serves before this cycle. A demand
+  // walk's ID is its entry, which sends its next walk only after that: after a
+  // FAULT it walks again once the waiters with the faulted access bits have
+  // been answered, and it frees only with no waiter left. With one walk per
+  // page, a later walk for the page also means that the entry has freed, or
+  // that this walk was overtaken.
   function automatic bit entry_left(answered_walk_t answer, bit [44:0] key);
-    bit ok = answer.response.status == WALK_OK && answer.response.size != 2'd3;
-    bit answered_between;
     if (!answer.request.prefetch)
       for (int index = 0; index < demand_requests_by_id[answer.request.walk_id[2:0]].size(); index++)
-        if (demand_requests_by_id[answer.request.walk_id[2:0]][index].request_cycle > answer.answer_cycle &&
-            demand_requests_by_id[answer.request.walk_id[2:0]][index].key != key)
+        if (demand_requests_by_id[answer.request.walk_id[2:0]][index] > answer.answer_cycle)
           return 1;
     if (!unique_context)
       return 0;
@@ -471,20 +476,8 @@ module stlb_tb;
       return 1;
     if (demand_requests_by_key.exists(key))
       for (int index = 0; index < demand_requests_by_key[key].size(); index++)
-        if (demand_requests_by_key[key][index].request_cycle > answer.answer_cycle) begin
-          demand_request_t later = demand_requests_by_key[key][index];
-          if (ok || answer.request.prefetch || later.walk_id != answer.request.walk_id)
-            return 1;
-          if (later.access != answer.request.access)
-            continue;
-          answered_between = 0;
-          for (int other = 0; other < walk_answers[key].size(); other++)
-            if (walk_answers[key][other].answer_cycle > answer.answer_cycle &&
-                walk_answers[key][other].answer_cycle < later.request_cycle)
-              answered_between = 1;
-          if (!answered_between)
-            return 1;
-        end
+        if (demand_requests_by_key[key][index] > answer.answer_cycle)
+          return 1;
     return 0;
   endfunction
 
@@ -540,6 +533,45 @@ module stlb_tb;
     end
   endfunction
 
+  // Judge a response that is over the bound from its lookup's earliest S3
+  // cycle, once a lookup of its port accepted after it has answered. That
+  // lookup's S3 came later and at most one cycle before its answer, so its
+  // answer gives the latest S3 cycle that the ports allow. The response fails
+  // if it is over the bound from there too; otherwise a hold or a stall may
+  // have issued its lookup late, and it is counted as undecided.
+  function automatic void judge_over_bound(int port, over_bound_t late, longint latest_s3);
+    longint reference = late.answer_cycle > latest_s3 ? late.answer_cycle : latest_s3;
+    longint latency = late.leave_cycle - reference;
+    int ahead = 0;
+    int bound;
+    foreach (miss_leave_cycles[port][index])
+      if (miss_leave_cycles[port][index] > reference && miss_leave_cycles[port][index] < late.leave_cycle)
+        ahead++;
+    bound = BOUND_BASE + BOUND_STEP * ahead;
+    if (latency > bound)
+      fail($sformatf("port %0d tag %0d vpn %h %s left in cycle %0d, %0d cycles after cycle %0d (walk answer %0d, latest S3 %0d, handshake %0d), above %0d for %0d miss responses ahead",
+                     port, late.tag, late.vpn, late.status, late.leave_cycle, latency, reference, late.answer_cycle,
+                     latest_s3, late.accept_cycle, bound, ahead));
+    else
+      bound_undecided++;
+  endfunction
+
+  // A response of the port gives the latest S3 cycle of every waiting lookup
+  // that was accepted before it.
+  function automatic void note_response(int port, pending_t entry);
+    for (int index = over_bound[port].size() - 1; index >= 0; index--)
+      if (over_bound[port][index].accept_cycle < entry.accept_cycle) begin
+        judge_over_bound(port, over_bound[port][index], cycle - 2);
+        over_bound[port].delete(index);
+      end
+    response_accept_cycles[port].push_back(entry.accept_cycle);
+    response_leave_cycles[port].push_back(cycle);
+    if (response_accept_cycles[port].size() > 4096) begin
+      void'(response_accept_cycles[port].pop_front());
+      void'(response_leave_cycles[port].pop_front());
+    end
+  endfunction
+
   function automatic void check_miss_bound(int port, pending_t entry, lookup_response_t response);
     longint answer_cycle;
     longint reference;
@@ -549,6 +581,9 @@ module stlb_tb;
     bit found;
     int ahead = 0;
     int bound;
+    over_bound_t late;
+
+    note_response(port, entry);
 
     // classify the answer
     if (response.status == STATUS_HIT) begin
@@ -569,12 +604,6 @@ module stlb_tb;
       end
       return;
     end
-
-    // A permission FAULT after a walk may still have been answered in line.
-    // It counts in k for later responses only when a later lookup of the
-    // port had its in-line answer first, but it is always held to the bound.
-    if (!certain && latest_inline_accept[port] > entry.accept_cycle)
-      certain = 1;
 
     // Take the S3 cycle at its earliest. It is at least three cycles after
     // the handshake, and after the S3 cycle of every lookup of the port
@@ -599,13 +628,42 @@ module stlb_tb;
     end
     latency = cycle - reference;
     bound = BOUND_BASE + BOUND_STEP * ahead;
-    if (!bound_worst.exists(ahead) || latency > bound_worst[ahead])
-      bound_worst[ahead] = latency;
-    bound_count[ahead] = bound_count.exists(ahead) ? bound_count[ahead] + 1 : 1;
-    if (latency > bound)
-      fail($sformatf("port %0d tag %0d vpn %h %s left in cycle %0d, %0d cycles after cycle %0d (walk answer %0d, handshake %0d), above %0d for %0d miss responses ahead",
-                     port, response.tag, entry.request.vpn, status_name(response.status), cycle, latency,
-                     reference, answer_cycle, entry.accept_cycle, bound, ahead));
+    if (latency <= bound) begin
+      if (!bound_worst.exists(ahead) || latency > bound_worst[ahead])
+        bound_worst[ahead] = latency;
+      bound_count[ahead] = bound_count.exists(ahead) ? bound_count[ahead] + 1 : 1;
+    end
+
+    // Over the bound from the earliest S3: a permission FAULT after a walk
+    // may be the in-line answer of a lookup issued after the walk, unless a
+    // lookup of the port accepted later had its HIT first. Any other response
+    // is judged from the latest S3 that the ports allow, now if a later
+    // lookup of the port has answered, else when one does.
+    if (latency > bound) begin
+      if (!certain && latest_hit_accept[port] <= entry.accept_cycle) begin
+        bound_maybe_inline++;
+      end else begin
+        late.tag = response.tag;
+        late.vpn = entry.request.vpn;
+        late.status = status_name(response.status);
+        late.accept_cycle = entry.accept_cycle;
+        late.leave_cycle = cycle;
+        late.answer_cycle = answer_cycle;
+        found = 0;
+        for (int index = 0; index < response_accept_cycles[port].size() && !found; index++)
+          if (response_accept_cycles[port][index] > entry.accept_cycle) begin
+            judge_over_bound(port, late, response_leave_cycles[port][index] - 2);
+            found = 1;
+          end
+        if (!found)
+          over_bound[port].push_back(late);
+      end
+    end
+
+    // A permission FAULT after a walk counts in k for later responses only
+    // when a later lookup of the port had its in-line answer first.
+    if (!certain && latest_inline_accept[port] > entry.accept_cycle)
+      certain = 1;
     if (certain)
       miss_leave_cycles[port].push_back(cycle);
     if (miss_leave_cycles[port].size() > 4096)
@@ -619,8 +677,11 @@ module stlb_tb;
                               bound_count[ahead])};
     if (line == "")
       line = ", none timed";
-    $display("[%0t] miss response bound, longest of limit per k%s, %0d flush RETRYs before their walk", $realtime,
-             line, bound_untimed);
+    bound_undecided += over_bound[0].size() + over_bound[1].size();
+    line = {line, $sformatf(", %0d flush RETRYs before their walk", bound_untimed)};
+    line = {line, $sformatf(", %0d over it from the earliest S3 but not from the latest", bound_undecided)};
+    line = {line, $sformatf(", %0d permission FAULTs over it that may be in-line answers", bound_maybe_inline)};
+    $display("[%0t] miss response bound, longest of limit per k%s", $realtime, line);
   endfunction
 
   function automatic bit walk_held(walk_t walk);
@@ -721,13 +782,8 @@ module stlb_tb;
           walks[index].superseded = 1;
     end
     if (!request.prefetch && request.walk_id < 8) begin
-      demand_request_t logged;
-      logged.request_cycle = cycle;
-      logged.walk_id = request.walk_id;
-      logged.access = request.access;
-      logged.key = key;
-      demand_requests_by_key[key].push_back(logged);
-      demand_requests_by_id[request.walk_id[2:0]].push_back(logged);
+      demand_requests_by_key[key].push_back(cycle);
+      demand_requests_by_id[request.walk_id[2:0]].push_back(cycle);
       if (demand_requests_by_key[key].size() > 64)
         void'(demand_requests_by_key[key].pop_front());
       if (demand_requests_by_id[request.walk_id[2:0]].size() > 64)
@@ -824,6 +880,10 @@ module stlb_tb;
     for (int port = 0; port < 2; port++) begin
       inline_accept_cycles[port].delete();
       inline_leave_cycles[port].delete();
+      bound_undecided += over_bound[port].size();
+      over_bound[port].delete();
+      response_accept_cycles[port].delete();
+      response_leave_cycles[port].delete();
     end
     demand_outstanding = 0;
     prefetch_outstanding = 0;
