@@ -34,8 +34,9 @@ What changed
      - ``flow/load.tcl``, r60
    * - The metal ECO stage and its checks leave the build and CI, and run at commit ``fdf8ec0``
      - ``doc/metal_eco.rst``
-   * - The scoreboard checks the miss-response bound of 9 + 7k cycles in every run
-     - ``doc/interface.rst`` (*Timing*), r62
+   * - The scoreboard checks the miss-response bound of 9 + 7k cycles in every run. It fails a response that is
+       over the bound from the earliest S3 cycle and also from the latest that the ports allow
+     - ``doc/interface.rst`` (*Timing*), r64
    * - A miter proof under the walker's contract shows mutant 111 equal to the RTL, and the mutant proof cases follow
        the round-robin walk pick
      - ``doc/plan.rst`` (*Mutants*), r62
@@ -47,7 +48,9 @@ What changed
 
 Each tile was laid out from the release 1.6 RTL and signed off with ``--record`` in run r60, and every own check
 passed on it. The release run from a clean checkout (r62, ``make signoff SIGNOFF_ARGS=--release``) rebuilt every DEF
-of r60 and passed on all three tiles with the release bars. CI passed on clean clones of ``a6b478b`` in 600 s and of ``ca83241`` in 464 s.
+of r60 and passed on all three tiles with the release bars. ``make signoff`` from a clean checkout of ``c681b81``
+(r64), whose testbench judges the miss-response bound from the ports, rebuilt the same DEFs and passed on all three
+tiles without the release bars. CI passed on clean clones of ``a6b478b`` in 600 s and of ``c681b81`` in 748 s.
 
 ==========  ============================  ==========  =========  ====================
 Tile        Sign-off (r60)                Setup, SS   Hold, FF   Standard-cell power
@@ -71,9 +74,15 @@ What was not run, and open items
 - The equivalence checker ends without an answer on mutant 19, the main array and the prefetch buffer, as on release
   1.1, so ``make mutant-equiv`` and ``make release-equiv`` fail and the miter proofs stand in.
 - The miss-response bound is not timed for the RETRY answers of a flush that leave before their stale walk is
-  answered, because the ports do not show the flush cycle. The ``flush`` run has 36 of them at 1.25 ns. An in-line
-  RETRY of a fifth waiter during a flush counts as a miss response, which loosens later limits by 7 cycles, and the
-  ``context`` run picks the walk of a response by its ID alone.
+  answered, because the ports do not show the flush cycle. The ``flush`` run has 26 of them at 1.25 ns and at 1.0 ns
+  (r64). A response over the bound from its lookup's earliest S3 cycle but not from the latest is left undecided,
+  and so is a permission FAULT over the bound that may be an in-line answer. The sign-off's runs have none of
+  either; 7,200 runs from other seeds had one and 15 (r64). An in-line RETRY of a fifth waiter during a flush counts
+  as a miss response, which loosens later limits by 7 cycles, and the ``context`` run picks the walk of a response by
+  its ID alone.
+- From bench seeds other than the sign-off's, the ``workload`` run fails its lookup-rate window in 2 of 600 runs,
+  because a promotion falls between the counter reads at one end of the window, and the failure message prints
+  garbled (r64).
 - The testbench's 600-cycle bound leaves 19% above the 505 cycles measured at ``WALK_SLOTS`` 1, and its windows
   use one traffic shape. The in-line order check of every run covers HIT answers, because FAULT and RETRY answers
   cannot be told apart at the ports from the miss responses of the same status.

@@ -171,6 +171,10 @@ r63   7232786 DRC, 24      n/a          n/a       n/a      n/a       0     n/a  
               tiles
 CI    ca83241 CI, clean    n/a          n/a       n/a      n/a       n/a   n/a        passed in 464 s
               clone
+CI    c681b81 CI, clean    n/a          n/a       n/a      n/a       n/a   n/a        passed in 748 s
+              clone
+r64   c681b81 sign-off,    +177.0 ps    0         +20.8 ps 0         0     8,040      SIGNOFF PASS,
+              three tiles                                                             all three tiles
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
@@ -236,4 +240,6 @@ and hold repair. r62 (``r62-release.rst``) is the release run of all three tiles
 give the compact tile, with the proofs outside CI on the release 1.6 RTL. The CI run on ``ce64141`` failed because
 the simulator warned after the bench's last line in the hand-mutant check, and ``a6b478b`` mends that. r63
 (``r63-drc-windows.rst``) draws the sign-off DRC of the three release 1.6 layouts with further seeds, and its DRC
-column counts violations of judged rules.
+column counts violations of judged rules. r64 (``r64-bench-bound.rst``, table ``r64-bench-sweep.csv``) is
+``make signoff`` of all three tiles from a clean checkout after the testbench's miss-response bound check was
+changed, with a sweep of the bench over 300 further seeds, and its columns give the compact tile.
