@@ -175,6 +175,8 @@ CI    c681b81 CI, clean    n/a          n/a       n/a      n/a       n/a   n/a  
               clone
 r64   c681b81 sign-off,    +177.0 ps    0         +20.8 ps 0         0     8,040      SIGNOFF PASS,
               three tiles                                                             all three tiles
+CI    1b4fb7c CI, clean    n/a          n/a       n/a      n/a       n/a   n/a        passed in 590 s
+              clone
 ===== ======= ============ ============ ========= ======== ========= ===== ========== ================
 
 Areas are standard cells in um2. The r01 hold figure is before the clock tree. Runs r05 to r11 are draws of one
