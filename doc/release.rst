@@ -50,7 +50,8 @@ Each tile was laid out from the release 1.6 RTL and signed off with ``--record``
 passed on it. The release run from a clean checkout (r62, ``make signoff SIGNOFF_ARGS=--release``) rebuilt every DEF
 of r60 and passed on all three tiles with the release bars. ``make signoff`` from a clean checkout of ``c681b81``
 (r64), whose testbench judges the miss-response bound from the ports, rebuilt the same DEFs and passed on all three
-tiles without the release bars. CI passed on clean clones of ``a6b478b`` in 600 s and of ``c681b81`` in 748 s and of ``1b4fb7c`` in 590 s.
+tiles without the release bars. CI passed on clean clones of ``a6b478b`` in 600 s, ``c681b81`` in 748 s and
+``1b4fb7c`` in 590 s.
 
 ==========  ============================  ==========  =========  ====================
 Tile        Sign-off (r60)                Setup, SS   Hold, FF   Standard-cell power
